@@ -1,0 +1,499 @@
+========================
+Belchen-ENC specification
+========================
+
+Belchen-ENC prepends a VXLAN or Geneve outer header to every frame that leaves the packet buffer for a group of eight 200GbE MAC ports.
+It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of one hardened port partition, ``enc_port``, under the top level ``belchen_enc``.
+Each port moves one 32-byte beat per cycle.
+The ports, registers and ring messages are listed in the interface description (doc/interface.rst).
+This page gives the function, the pipeline, the memories, the clocks and resets, the floorplan and the budgets from which the constraints and the flow are written.
+
+Levels and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - top
+     - ``belchen_enc``
+     - 1
+     - ``signoff/belchen_enc.toml`` with ``design.json``
+   * - partition
+     - ``enc_port``
+     - ``u_port0`` to ``u_port7``
+     - ``signoff/enc_port.toml`` with ``designs/enc_port.json``
+
+There are two modes, ``func`` and ``shift``.
+In ``func``, ``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other.
+In ``shift`` both clock pins carry the 100 MHz scan clock and ``scan_en`` and ``test_mode`` are held at 1.
+The partition has ``clk`` only.
+
+Corners are the kit's SS (0.63 V, 100 C), TT and FF.
+Every timing target holds at SS with 5% on-chip variation and at FF.
+The SRAM macros have a typical view only, so they are timed with a 10% derate, and every figure that depends on them is an estimate.
+
+Function
+========
+
+Outer header
+------------
+
+Every inner frame is sent with an outer header of H bytes in front of it.
+The header is built from the frame's tunnel template (selected by ``in_tunnel``), its option set (selected by ``in_optset``, Geneve only) and the frame's length and flow key.
+All multi-byte fields are in network order.
+
+A template is 64 bytes, ``T[0]`` to ``T[63]``.
+``T[63]`` is the flags byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``geneve``
+     - 1 for Geneve (options follow the base header), 0 for VXLAN
+   * - 1
+     - ``vlan``
+     - 1 when the outer header carries an 802.1Q tag
+   * - 2
+     - ``id_hash``
+     - 1 to fill the IPv4 identification from the flow hash, 0 to send the template's value
+   * - 7:3
+     - reserved
+     - ignored
+
+The base header is B = 50 + 4 * ``vlan`` bytes, held in ``T[0]`` to ``T[B-1]`` exactly as sent: outer destination and source MAC, the optional tag, EtherType, IPv4 header (20 bytes, no options), UDP header and the 8-byte VXLAN or Geneve header.
+Bytes ``T[B]`` to ``T[62]`` are ignored.
+With I = 14 + 4 * ``vlan`` (IPv4), U = I + 20 (UDP) and G = U + 8 (tunnel header), the header builder changes these fields and keeps every other byte of the template:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value
+   * - I+2, I+3
+     - IPv4 total length
+     - 20 + UDP length
+   * - I+4, I+5
+     - IPv4 identification
+     - the 16-bit flow fold F when ``id_hash`` is 1, else the template's
+   * - I+10, I+11
+     - IPv4 header checksum
+     - ones' complement of the ones' complement sum of the ten 16-bit words of the outer IPv4 header as sent, with this field taken as 0
+   * - U, U+1
+     - UDP source port
+     - the flow's source port P
+   * - U+4, U+5
+     - UDP length
+     - 16 + O + ``in_len``
+   * - U+6, U+7
+     - UDP checksum
+     - 0
+   * - G (Geneve only)
+     - version and option length
+     - bits 7:6 from the template, bits 5:0 the option length in 4-byte words
+
+The option length W (0 to 16 words) comes from the option length table at ``in_optset``; a stored value above 16 is used as 16.
+For VXLAN, W is 0.
+The options are O = 4 * W bytes, taken from the start of the option set, and follow the base header.
+The header length is H = B + O, between 50 and 118 bytes and always even.
+The outer frame is the header followed by the ``in_len`` bytes of the inner frame, so ``out_len`` = H + ``in_len``.
+
+Flow key and source port
+------------------------
+
+The key extractor reads the first 64 bytes of the inner frame (beats 0 and 1).
+Bytes at positions ``in_len`` and above, and bytes of a beat that did not arrive, are read as zero.
+The inner EtherType is at bytes 12 and 13; if it is 0x8100 the frame has one VLAN tag, the EtherType is at bytes 16 and 17 and the network header starts at byte 18 instead of 14.
+Only one tag is parsed.
+
+The key is 40 bytes, ``K[0]`` to ``K[39]``, with every byte not listed here zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inner frame
+     - K[0]
+     - K[1]
+     - K[2..3], K[4..5]
+     - addresses
+   * - IPv4 (EtherType 0x0800)
+     - 0x04
+     - protocol
+     - source and destination port
+     - K[8..11] source, K[12..15] destination address
+   * - IPv6 (EtherType 0x86DD)
+     - 0x06
+     - next header
+     - source and destination port
+     - K[8..23] source, K[24..39] destination address
+   * - any other
+     - 0x00
+     - 0
+     - 0
+     - K[8..13] destination MAC, K[14..19] source MAC, K[20..21] EtherType
+
+The ports are read from the first four bytes after the network header (IPv4 at its byte 20, IPv6 at its byte 40).
+They are taken as zero unless the protocol is TCP (6), UDP (17) or SCTP (132), and for IPv4 also unless the header length field is 5 and the datagram is not a fragment (the MF flag and the fragment offset are both zero).
+This keeps every fragment of a datagram, the first included, and every ICMP message of a flow on one source port, because the bytes at the port position are not ports there.
+IPv6 extension headers, the fragment header among them, are not parsed, so such frames hash without ports.
+
+The hash is the Ethernet CRC-32 of ``K[0]`` to ``K[39]`` in that order (reflected, initial value 0xFFFFFFFF, final inversion; the value of ``zlib.crc32`` in Python).
+With C the 32-bit result, the fold is F = (C >> 16) XOR (C AND 0xFFFF) and the source port is P = 0xC000 OR (F AND 0x3FFF), which lies in 49152 to 65535.
+
+Frame stream
+------------
+
+A frame is a start beat, the beats that follow it, and an end beat; a frame of up to 32 bytes is one beat with both flags set.
+Byte k of a beat is ``data[8k+7:8k]`` and frame byte i lies in beat i / 32 at byte i mod 32.
+``in_len``, ``in_tunnel`` and ``in_optset`` are read on the start beat only.
+On the output, ``out_len``, ``out_tunnel`` and ``out_optset`` hold the frame's values on every beat of the frame, and ``out_empty`` is 32 * M - H - ``in_len`` on the end beat and 0 on other beats.
+
+The inner frame takes N = ceil(``in_len`` / 32) beats and the outer frame M = ceil((H + ``in_len``) / 32) beats.
+Bytes of the last output beat above ``out_len`` carry no meaning.
+
+Pacing and latency
+------------------
+
+Every frame owns a window of S = max(M, 6) cycles at the top's input port, counted from its start beat.
+The next start beat is accepted at the earliest S cycles after this one's, so output frames never overlap and no stage waits for header beats.
+The top's input slice closes ``in_ready`` by itself in the cycle after it takes an end beat, since every frame needs at least one gap cycle (H > 32), and the partition reopens it with a registered signal (``in_open``) so that the next start beat can be taken in the first cycle of the next window.
+Every inner frame of 128 bytes or more under a 54-byte header has M of at least 6 and loses no cycle to the window rule.
+
+The latency is fixed, because the MAC's timestamp correction assumes a fixed delay.
+With ``out_ready`` high, the first output beat of a frame is transferred at the top's ``out_*`` ports exactly L = ``DELAY_DEPTH`` + 3 cycles after its start beat was transferred at ``in_*`` (12 at the planned depth).
+Under back-pressure, a start beat transferred in cycle T\ :sub:`in` leaves in cycle T\ :sub:`out` = T\ :sub:`in` + L + K, where K is the number of cycles from T\ :sub:`in` - 1 to T\ :sub:`out` - 1 in which ``out_ready`` is low.
+Every later beat of the frame leaves in order, one beat per cycle in which ``out_ready`` is high.
+
+``out_ready`` low stalls the whole partition through the clock-gate enables.
+Both slices have a registered ``ready``, so the stall reaches the partition one cycle after ``out_ready`` falls.
+Both slices move idle cycles like beats: the input slice takes one slot (a beat or an idle) in every cycle in which ``in_ready`` is high or it is closed for the window rule, and gives one slot to the partition in every cycle in which the partition advances.
+The output slice takes one slot in every cycle in which the partition advances and gives one in every cycle in which ``out_ready`` is high.
+The path from ``in_*`` to ``out_*`` is then a rigid pipeline that advances in steps, so a stall during a gap delays the next frame with the frame before it.
+
+Malformed input
+---------------
+
+No input hangs the pipeline, and the next window always opens.
+The output for each accepted start beat is decided by its ``in_len`` alone:
+
+- A frame with ``in_len`` of 0 or above 16265 is dropped: its slots are consumed and nothing is sent. Above 16265, H + ``in_len`` could exceed the 14-bit ``out_len``.
+- Otherwise the outer frame has exactly M beats and ``out_len`` = H + ``in_len``. Frame beat j (j = 0 to N - 1) is the beat that arrived in slot j after the start beat, counting the start beat as slot 0.
+- A slot without a beat (``in_valid`` low inside a frame, or an end beat before slot N - 1) is sent as zero bytes.
+- Beats in slots N and later, up to the end beat, are dropped.
+- A start beat that arrives inside the current frame's window, before an end beat has closed the input, is taken as a body beat; its start flag and fields are ignored.
+- Beats outside any frame (no start beat before them) are dropped.
+- Inner frames shorter than 60 bytes are sent as they are, since the outer frame is always long enough for Ethernet.
+
+The per-port counters count what was transferred at the ports, so a dropped frame shows as a difference between the input and output counts.
+
+Tables and configuration
+------------------------
+
+Each partition holds 256 templates and 64 option sets in SRAM and 64 option lengths in flops.
+The tables are write-only from the ring.
+A write fills one 256-bit half of a template, one 256-bit half of an option set, or one option length.
+A lookup reads every table in the first cycle in which its start beat sits in the partition's input register, and in no other cycle, since the staging registers keep the data through a stall.
+Every other cycle is free for a write, stalled cycles included, so a port held by its MAC never blocks table writes.
+The write path and ``cfg_free`` stay outside the stall's clock gating.
+
+A lookup sees every write performed before its own cycle.
+A write and a lookup of the same entry are never in one cycle, so a frame sees the entry either wholly before or wholly after one write, in an order that the ring cannot observe.
+A lookup between the two half-writes of one entry, or between an option set's data and its length, sees one part old and one part new; software changes a live entry make-before-break (writes a spare entry, then points the traffic at it).
+
+Table contents are undefined after power-up and are kept through both resets.
+
+Counters
+--------
+
+Each port has four 64-bit counters in the top: frames in, bytes in, frames out and bytes out.
+A start beat transferred at ``in_*`` adds one frame and its ``in_len`` bytes; a start beat transferred at ``out_*`` adds one frame and its ``out_len`` bytes.
+Counters wrap at 2\ :sup:`64` and are cleared by ``rst_n``.
+A snapshot request copies all 32 counters into the snapshot registers at one ``clk`` edge, including every count of that cycle, and the ring reads the snapshot one 32-bit half at a time.
+A snapshot while counters move is consistent across ports and counters for that edge.
+
+Register ring and crossings
+---------------------------
+
+The ring node runs on ``ring_clk``.
+It forwards every message two cycles later, answers reads addressed to it in place, and has no back-pressure.
+Configuration data is written as eight 32-bit staging words and a commit, which copies the staging words and the commit fields into a hold register.
+The staging words are free for the next write at once.
+The commit request crosses to ``clk`` as a toggle through a two-flop synchroniser; the configuration writer then copies the hold register (qualified data, held stable by the ring side until the acknowledge), broadcasts it to all partitions on the north strip and strobes each port named in the commit's port mask.
+Each partition performs its write in its next free cycle and raises ``cfg_free`` again.
+When every named port is free, the writer toggles the acknowledge, which crosses back through a two-flop synchroniser and clears the pending flag.
+The snapshot request and its done use the same kind of toggle handshake.
+A commit or snapshot request that arrives while one of its kind is pending is dropped and sets a sticky status bit.
+
+The broadcast data, index and target are loaded at least three cycles before any write strobe and are not changed until every strobed port has raised ``cfg_free``.
+The constraints time them as a multicycle path of three cycles, and an assertion in ``enc_cfg_writer`` checks the rule in every simulation.
+
+Resets
+======
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low.
+They may change at any time, and each is synchronised inside by ``enc_reset_sync`` (two flip-flops).
+ASAP7's scan flip-flops have no asynchronous reset, so every reset in the design is synchronous and the clocks must run during reset.
+Control flip-flops are reset; data flip-flops (delay line, staging, header and slice data) are not, since reset valid bits qualify them.
+Reset is ORed into every clock-gate enable, and the register that drives the enable tree resets to open, so that no stalled flip-flop misses its reset edge.
+
+Minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``.
+32 cycles cover the two synchroniser stages, the reset register in front of each partition, the longest pipeline (``DELAY_DEPTH`` + 6 stages is under 20) being cleared in one edge, and the 5 ns ring clock seeing the core reset through its own synchroniser (two ring edges, 10 ns, against 30 ns).
+8 ring cycles (40 ns) cover the ring node's two stages and the core seeing the ring reset (three ``clk`` edges).
+
+Edges are counted on each reset's own clock.
+Call f0 the first rising edge at which the reset pin is sampled low, and e0 the first rising edge at which it is sampled high again.
+The synchroniser's output is low in every cycle that begins at an edge from f1 to e0, so the logic of that domain is in reset in those cycles and leaves reset in the cycle that begins at e1.
+
+- Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4, so the first start beat after a core reset can be transferred at edge e5. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. During a core reset the ring node refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
+- Ring reset: a message sampled at ``ring_in_*`` at any ``ring_clk`` edge from f2 to e1 is neither answered nor forwarded, and ``ring_out_valid`` is low from the cycle after f2 until forwarded messages reach it again. A message sampled at e2 or later is handled. Staging words, the hold register and status are cleared. Traffic on the ports goes on.
+- While either reset is seen, both ends of both handshakes are held in reset. A commit or snapshot that is pending when either reset arrives is lost: the ring side clears its pending flags, and a commit that was being carried out may have written some of its ports and not others, so software repeats it. A one-sided reset never makes the other side see a false request or a false acknowledge.
+
+Pipeline
+========
+
+Cycles count from c0, the cycle in which a start beat sits in the partition's input register.
+c0 is two cycles after the start beat's transfer at the top's ``in_*`` ports (T + 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - cycles
+   * - input register
+     - ``enc_port``
+     - registers the stream, keeps the slot count and window
+     - c0
+   * - key extractor
+     - ``enc_key_extract``
+     - key from slots 0 and 1
+     - key at c2
+   * - hash
+     - ``enc_hash``
+     - CRC-32 of the 320-bit key in two XOR stages, fold
+     - source port at c5
+   * - template store
+     - ``enc_template_store``
+     - four 256x128 macros read in parallel at ``in_tunnel``, 512-bit staging register
+     - data at c2
+   * - option store
+     - ``enc_option_store``
+     - two 64x256 macros read at ``in_optset``, 512-bit staging register, 64-entry option length table
+     - data at c2
+   * - header builder
+     - ``enc_header_build``
+     - lengths, checksum, source port, options after the base header
+     - header by the cycle before header beat 0 enters the aligner
+   * - frame delay line
+     - ``enc_delay_line``
+     - ``DELAY_DEPTH`` slots (default 9, range 7 to 11), tapped at the last three stages
+     -
+   * - aligner
+     - ``enc_aligner``
+     - header beats, then the frame rotated by H mod 32 in 2-byte steps and merged with the previous beat's residual
+     - two stages
+   * - output register
+     - ``enc_port``
+     - registers the stream toward the top
+     -
+
+Frame beat j is needed h = floor(H / 32) beats after its own slot (h is 1 to 3), so the aligner reads the delay line at the tap for h, chosen once per frame, and keeps the previous beat's residual for the merge.
+The residual-merge loop is one cycle.
+With the deepest tap at the last stage, a two-stage aligner, the partition's output register and the top's output slice, L = ``DELAY_DEPTH`` + 3.
+
+The header must be complete by the cycle before header beat 0 enters the aligner, which is c4 at depth 7, and the source port is needed one cycle later, in header beat 1.
+The header register holds a frame's header until its last header beat has entered the aligner.
+At depths 10 and 11 a following short frame's header is built before the first frame's last header beat has left, so the final header register is loaded at a fixed offset before the aligner reads it.
+
+M is needed for the window two cycles before the next start beat can be taken.
+The template flags reach the staging register at c2 and the option length at c1, so M (and S) are computed at c2 and the reopen register ``in_open`` is set at the end of c2 for a frame with S = 6.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - per partition
+     - use
+     - read
+     - write
+   * - ``fakeram_256x128``
+     - 4
+     - templates; macro k holds bytes 16k to 16k+15 of every entry
+     - address in c0, data in c1
+     - free cycles
+   * - ``fakeram7_64x256``
+     - 2
+     - option sets; macro k holds bytes 32k to 32k+31 of every entry
+     - address in c0, data in c1
+     - free cycles
+
+Read data is valid for one cycle only (the macro drives X while ``ce_in`` is low), so each staging register loads in the cycle after its read whether or not the pipeline stalls.
+The macros sit behind ``enc_sram_256x128`` and ``enc_sram_64x256``, which hold ``ce_in`` and ``we_in`` low while ``test_mode`` is high, so that scan shifting never reads or writes the tables.
+The 64x256 macro ships no simulation model, so the project has its own models of both macros (``rtl/models``), with plain writes (the kit's 256x128 model ORs them).
+
+Clock gating
+============
+
+The pipeline registers of the partition sit behind ``enc_clock_gate`` (the kit's ICG), one gate for each group of about 64 flip-flops.
+Each enable is ``advance`` OR reset, where ``advance`` is the output slice's registered ready.
+The ICG's test enable is ``scan_en``, so every gate is open in ``shift``.
+Staging registers, the write path and ``cfg_free`` have enables of their own.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - planned cells
+     - flip-flops
+     - main contributors
+   * - ``enc_port``
+     - 26,000 at depth 9
+     - about 6,500
+     - delay line (about 290 flip-flops a stage), staging (1,024), header (about 950), aligner, CRC
+   * - ``belchen_enc`` own
+     - 16,000 in the requirements, 22,000 to 27,000 from its contents
+     - about 13,600
+     - 16 slices (about 9,400 flip-flops), counters and snapshots (4,096 flip-flops, 32 64-bit incrementers), ring node and hold register
+
+``DELAY_DEPTH`` is the sizing parameter, moving the partition by about 1,200 cells over its range.
+The top's own contents (two-entry slices of about 290 bits on 16 buses, 32 counters with their snapshots) already exceed 16,000 cells, so the top is planned from its contents.
+The measured counts of the first synthesis are in the section below.
+
+Measured size
+-------------
+
+The figures of the first synthesis are entered here with the run that gave them (runs/).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - sinks
+   * - ``clk``
+     - ``clk``, north edge centre
+     - 941 ps (53.125 Gb/s over 50)
+     - 10 ns
+     - partitions, slices, counters, writer, core side of the crossings
+   * - ``ring_clk``
+     - ``ring_clk``, west edge
+     - 5.0 ns, asynchronous
+     - 10 ns
+     - ring node, ring side of the crossings
+
+Uncertainty is 28 ps for setup and 8 ps for hold at every corner.
+``clk`` enters at the centre of the top's north edge and runs as a balanced trunk along the north strip to each partition's clock pin and to the local trees of both strips.
+The top balances the partitions' clock pins against its own port registers using the insertion delay of the partition's timing view.
+The partition's tree is built for the slow corner's slew limit, with the SRAMs' clock pins on the register tree, not on a macro tree of their own.
+``ring_clk`` has its own small tree in the west column.
+The crossings between the two clocks are bounded by ``set_max_delay -datapath_only`` of one ``clk`` period on the synchroniser inputs and on the qualified data, with the hold check removed.
+
+Budgets
+=======
+
+A cycle is 941 ps, of which 913 ps remain after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside
+   * - top ``in_*`` inputs from the packet buffer
+     - 425 ps
+     - 488 ps
+   * - top ``in_ready`` output
+     - 425 ps
+     - 488 ps
+   * - top ``out_*`` outputs to the MAC
+     - 375 ps
+     - 538 ps
+   * - top ``out_ready`` input
+     - 375 ps
+     - 538 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2.5 ns
+     - 2.472 ns of the 5.0 ns ring period
+   * - top register to partition register, either way
+     - 250 ps at each partition port
+     - 663 ps in the partition
+   * - ``cfg_wr_data``, ``cfg_wr_index``, ``cfg_wr_target`` to the macros
+     - multicycle of 3
+     - 2,573 ps after 250 ps outside
+   * - SRAM read to staging register
+     - 240 ps clock to data (218 ps and 10%)
+     - 913 - 240 - setup, with wires under about 40 um
+
+The partition's port budget is its share of a top-to-partition path: the slice register's clock to output and about 100 um of north-strip wire fit in 250 ps at SS.
+Flat timing of the top with all eight partitions checks that both sides of each boundary fit.
+
+Cells are LVT, with SLVT on at most 25% of the cells where a path needs it.
+The kit's HB delay cells are xp67 cells, which the late kit update bans, so hold is fixed with ordinary buffers.
+The SRAMs need 50 ps of hold at every corner, so room is left for about five buffers at each macro input.
+
+Floorplan
+=========
+
+Partition
+---------
+
+Utilisation is (standard cells + macros) / core area = 48%.
+The macros take 4 x 1,404.5 + 2 x 1,556.1 = 8,730 um2.
+ASAP7 allows no rotation of a macro by 90 degrees (fins and gates run in one direction), so every macro is placed in R0, MY, MX or R180.
+The option macros therefore stand upright (33.25 um wide, 46.8 um tall), and a column of two template macros and one option macro is 214.8 um tall.
+
+- Core height 221.4 um (820 rows of 0.27 um): two template macros of 84 um and an option macro of 46.8 um in each column, with 2 um between them and at the ends.
+- The west column holds T0 and T1 (north to south) and O0 at its south end, flush with the west edge, in MY so that the pins (on the macro's left edge in R0) face the centre. The east column holds T2, T3 and O1 in R0, flush with the east edge, pins facing the centre.
+- The core width follows from the cell area at 48%: width = (8,730 + cell area) / (0.48 x 221.4). With the planned 5,500 um2 of cells after repair and the tree, it is 134 um. The outline is fixed at RTL freeze from the measured cell area.
+- The delay line, key extractor and hash run down the central channel from the input registers at the north edge. The staging registers sit at the macros' pins, the header builder in the lower centre, and the aligner and output registers at the south edge.
+- Pins: every ``in_*`` port, ``in_ready``, ``in_open``, the ``cfg_*`` ports, ``cfg_free``, ``rst_n``, ``scan_en`` and ``test_mode`` on the north edge, with ``clk`` at its centre; every ``out_*`` port and ``out_ready`` on the south edge; ``scan_in`` on the west edge and ``scan_out`` on the east edge, so that chains run through the row of partitions.
+- Layers: signals on M1 to M6. Supply: M1 and M2 rails, M5 straps (vertical) and M6 straps (horizontal), with the supply pins on M6. The macros' supply stripes are horizontal M4, so M5 straps over each macro drop to them. The macros' obstructions stop at M4, so M5 and M6 may cross them.
+
+Top
+---
+
+- The eight partitions stand in one row, 8 um apart, so the top is about 8 x 134 + 7 x 8 + 30 = 1,158 um wide. With a north strip of 14 um and a south strip of 12 um around the 221.4 um partitions, it is about 247 um tall, about 4.7:1.
+- The north strip holds the input slices, the configuration broadcast (on M4 and M6) and the per-port write strobes. The south strip holds the output slices, counters and snapshots. The west column of 30 um holds the ring node, the crossings between ``clk`` and ``ring_clk``, and the test ports.
+- The counters and each port's 256-bit snapshot stay beside its output slice, and the ring node reads one 64-bit word at a time over a shared read bus with a word select (about 75 wires), since 2,048 snapshot bits cannot pass the strip's west end.
+- Layers: signals on M1 to M7 (M7 vertical only, so horizontal top wiring stays in the strips). M8 and M9 carry power only, fed from bump landing points on M9.
+- Static IR drop: 3% per rail in all, shared as 1% to the partition and 2% to the top, since the drops add. Macro power is 2.0 mW per 256x128 and 1.2 mW per 64x256 (10.4 mW per partition). The top's analysis loads each ``enc_port`` instance with the partition's own signed-off power, SRAMs included, and a top run without a partition's power does not pass.
+
+Test
+====
+
+Full scan.
+Flip-flops are swapped to the kit's scan flip-flops after synthesis and stitched by placement.
+The partition has 8 chains of about 800 flip-flops.
+Top chain k (k = 0 to 7) runs through the top's own ``clk`` segment k and then chain k of partitions 0 to 7.
+Chain 8 holds the ``ring_clk`` flip-flops.
+No chain ends on a synchroniser's first stage.
+``test_mode`` makes each reset synchroniser pass its pin straight through, so that scan controls the resets, and keeps the SRAMs disabled.
+
+Late kit update
+===============
+
+The frozen design uses the installed kit, with a dont-use list whose every entry has a reason.
+The update bans the xp33 and xp67 cells in every Vt and SLVT cells with more than four inputs, and raises wire capacitance by 12% on M1 to M5 and 8% on M6 and M7.
+A script derives the updated kit from the installed one under build/.
+The ECO swaps banned cells and repairs timing on the routed partition, then on the top, with RTL, outline, macros and pins unchanged.
+The frozen design closes with setup margin and local density low enough for upsized cells, so that the ECO fits the same outline.
