@@ -7,6 +7,9 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import enc_model as model
+import gen_vectors
+
+VECTOR_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "vectors.hex")
 
 
 # TEMPLATES AND FRAMES
@@ -468,6 +471,14 @@ class Pacing(unittest.TestCase):
         ready = [True] * 100
         ready[41] = False
         self.assertEqual(model.next_start_cycle(40, 6, ready), 47)
+
+
+# VECTOR FILE
+class VectorFile(unittest.TestCase):
+    def test_committed_file_is_current(self):
+        with open(VECTOR_FILE) as vectors:
+            current = vectors.read() == gen_vectors.vector_text()
+        self.assertTrue(current, "regenerate with: " + gen_vectors.COMMAND)
 
 
 if __name__ == "__main__":
