@@ -1,5 +1,5 @@
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 # SIZES AND CODES
 BEAT_BYTES = 32
