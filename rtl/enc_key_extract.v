@@ -20,12 +20,37 @@ module enc_key_extract (
         end
     endfunction
 
+    function [319:0] ipv4_key;
+        input [3:0]  header_length;
+        input [13:0] fragment;                          // MF flag and fragment offset
+        input [7:0]  protocol;
+        input [63:0] addresses;
+        input [31:0] ports;
+        reg          plain;
+        begin
+            plain = (header_length == 4'd5) & (fragment == 14'd0) & transport(protocol);
+            ipv4_key = {8'h04, protocol, ports & {32{plain}}, 16'd0, addresses, 192'd0};
+        end
+    endfunction
+
+    function [319:0] ipv6_key;
+        input [7:0]   next_header;
+        input [255:0] addresses;
+        input [31:0]  ports;
+        begin
+            ipv6_key = {8'h06, next_header, ports & {32{transport(next_header)}}, 16'd0, addresses};
+        end
+    endfunction
+
     // FRAME BYTES
     // Byte 0 is moved to the top so that fields read in network order.
+    // Network header byte n sits in bits 351-8n to 344-8n of either window (bytes 6 to 43).
     // Bytes 62 and 63 and some header fields never reach the key.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [511:0]  frame;
     wire [511:16] header;
+    wire [303:0]  plain_network;
+    wire [303:0]  tagged_network;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign frame = {beat1, beat0};
@@ -37,61 +62,45 @@ module enc_key_extract (
         end
     endgenerate
 
-    // ETHERNET HEADER
-    wire        vlan_tagged;
-    wire [15:0] ethertype;
-    wire        ipv4;
-    wire        ipv6;
-    wire [95:0] mac_addresses;
+    // FRAME TYPE
+    // The five types exclude each other, so the key is a plain AND-OR of the five layouts.
+    wire vlan_tagged;
+    wire plain_ipv4;
+    wire plain_ipv6;
+    wire tagged_ipv4;
+    wire tagged_ipv6;
+    wire other;
 
     assign vlan_tagged = header[415:400] == ETHERTYPE_VLAN;
-    assign ethertype = vlan_tagged ? header[383:368] : header[415:400];
-    assign ipv4 = ethertype == ETHERTYPE_IPV4;
-    assign ipv6 = ethertype == ETHERTYPE_IPV6;
-    assign mac_addresses = header[511:416];
-
-    // NETWORK HEADER
-    // Network header bytes 6 to 43, with byte n in bits 351-8n to 344-8n.
-    wire [3:0]   header_length;
-    wire [303:0] network;
-
-    assign header_length = vlan_tagged ? header[363:360] : header[395:392];
-    assign network = vlan_tagged ? header[319:16] : header[351:48];
-
-    // IPV4 FIELDS
-    wire [7:0]  ipv4_protocol;
-    wire        ipv4_plain;
-    wire        ipv4_ports;
-    wire [63:0] ipv4_addresses;
-    wire [31:0] ipv4_port_bytes;
-
-    assign ipv4_protocol = network[279:272];
-    assign ipv4_plain = (header_length == 4'd5) & (network[301:288] == 14'd0);
-    assign ipv4_ports = ipv4_plain & transport(ipv4_protocol);
-    assign ipv4_addresses = network[255:192];
-    assign ipv4_port_bytes = network[191:160];
-
-    // IPV6 FIELDS
-    wire [7:0]   ipv6_next_header;
-    wire         ipv6_ports;
-    wire [255:0] ipv6_addresses;
-    wire [31:0]  ipv6_port_bytes;
-
-    assign ipv6_next_header = network[303:296];
-    assign ipv6_ports = transport(ipv6_next_header);
-    assign ipv6_addresses = network[287:32];
-    assign ipv6_port_bytes = network[31:0];
+    assign plain_ipv4 = header[415:400] == ETHERTYPE_IPV4;
+    assign plain_ipv6 = header[415:400] == ETHERTYPE_IPV6;
+    assign tagged_ipv4 = vlan_tagged & (header[383:368] == ETHERTYPE_IPV4);
+    assign tagged_ipv6 = vlan_tagged & (header[383:368] == ETHERTYPE_IPV6);
+    assign other = ~(plain_ipv4 | plain_ipv6 | tagged_ipv4 | tagged_ipv6);
 
     // KEY LAYOUTS
-    wire [319:0] ipv4_key;
-    wire [319:0] ipv6_key;
+    wire [15:0]  ethertype;
+    wire [319:0] plain_ipv4_key;
+    wire [319:0] tagged_ipv4_key;
+    wire [319:0] plain_ipv6_key;
+    wire [319:0] tagged_ipv6_key;
     wire [319:0] other_key;
     wire [319:0] key_next;
 
-    assign ipv4_key = {8'h04, ipv4_protocol, ipv4_port_bytes & {32{ipv4_ports}}, 16'd0, ipv4_addresses, 192'd0};
-    assign ipv6_key = {8'h06, ipv6_next_header, ipv6_port_bytes & {32{ipv6_ports}}, 16'd0, ipv6_addresses};
-    assign other_key = {64'd0, mac_addresses, ethertype, 144'd0};
-    assign key_next = ipv4 ? ipv4_key : (ipv6 ? ipv6_key : other_key);
+    assign ethertype = vlan_tagged ? header[383:368] : header[415:400];
+    assign plain_network = header[351:48];
+    assign tagged_network = header[319:16];
+    assign plain_ipv4_key = ipv4_key(header[395:392], plain_network[301:288], plain_network[279:272], plain_network[255:192], plain_network[191:160]);
+    assign tagged_ipv4_key = ipv4_key(header[363:360], tagged_network[301:288], tagged_network[279:272], tagged_network[255:192], tagged_network[191:160]);
+    assign plain_ipv6_key = ipv6_key(plain_network[303:296], plain_network[287:32], plain_network[31:0]);
+    assign tagged_ipv6_key = ipv6_key(tagged_network[303:296], tagged_network[287:32], tagged_network[31:0]);
+    assign other_key = {64'd0, header[511:416], ethertype, 144'd0};
+
+    assign key_next = ({320{plain_ipv4}} & plain_ipv4_key)
+                    | ({320{tagged_ipv4}} & tagged_ipv4_key)
+                    | ({320{plain_ipv6}} & plain_ipv6_key)
+                    | ({320{tagged_ipv6}} & tagged_ipv6_key)
+                    | ({320{other}} & other_key);
 
     // KEY REGISTER
     genvar group;
