@@ -116,9 +116,9 @@ Stream protocol
 
 Both streams follow valid/ready rules: a beat moves in a cycle in which valid and ready are both high, and the sender keeps a beat and its flags unchanged until it moves.
 ``in_ready`` and the ready seen by the partition are registered.
-The input side closes ``in_ready`` in the cycle after an end beat and reopens it for the frame's next window, as the specification's pacing rule states.
+The input side holds ``in_ready`` low in the cycle after every end beat it takes and reopens it for the next window, as the specification's pacing rule states.
 With ``out_ready`` high throughout, a packet buffer that offers back-to-back frames has each start beat taken exactly S = max(M, 6) cycles after the one before.
-``out_valid`` may fall between frames and, under back-pressure, inside a frame only where the input had no beat.
+``out_valid`` is high on all M beats of a frame, which leave one in each cycle in which ``out_ready`` is high, and low between frames.
 The MAC may lower ``out_ready`` in any cycle; ``out_valid`` and the beat are then held.
 
 Partition ports
@@ -156,11 +156,11 @@ Partition ports
    * - ``cfg_wr_index``
      - 8
      - in
-     - template index; for targets 2 and 3, bits 5:0 are the option set and bit 6 the half (target 2)
+     - template index; for targets 2 and 3, bits 5:0 are the option set and bit 6 the half (target 2 only); bit 7 is ignored for targets 2 and 3
    * - ``cfg_wr_data``
      - 256
      - in
-     - byte k in bits 8k+7:8k; for target 3, bits 4:0 are the length in 4-byte words
+     - byte k in bits 8k+7:8k; for target 3, bits 4:0 are the length in 4-byte words and the other bits are ignored
    * - ``cfg_free``
      - 1
      - out

@@ -169,7 +169,7 @@ Every inner frame of 128 bytes or more under a 54-byte header has M of at least 
 
 The latency is fixed, because the MAC's timestamp correction assumes a fixed delay.
 With ``out_ready`` high, the first output beat of a frame is transferred at the top's ``out_*`` ports exactly L = ``DELAY_DEPTH`` + 3 cycles after its start beat was transferred at ``in_*`` (12 at the planned depth).
-Under back-pressure, a start beat transferred in cycle T\ :sub:`in` leaves in cycle T\ :sub:`out` = T\ :sub:`in` + L + K, where K is the number of cycles from T\ :sub:`in` - 1 to T\ :sub:`out` - 1 in which ``out_ready`` is low.
+Under back-pressure, a start beat transferred in cycle T\ :sub:`in` leaves in the earliest cycle T\ :sub:`out` in which ``out_ready`` is high and T\ :sub:`out` = T\ :sub:`in` + L + K, where K is the number of cycles from T\ :sub:`in` - 1 to T\ :sub:`out` - 1 in which ``out_ready`` is low.
 Every later beat of the frame leaves in order, one beat per cycle in which ``out_ready`` is high.
 
 ``out_ready`` low stalls the whole partition through the clock-gate enables.
@@ -177,6 +177,7 @@ Both slices have a registered ``ready``, so the stall reaches the partition one 
 Both slices move idle cycles like beats: the input slice takes one slot (a beat or an idle) in every cycle in which ``in_ready`` is high or it is closed for the window rule, and gives one slot to the partition in every cycle in which the partition advances.
 The output slice takes one slot in every cycle in which the partition advances and gives one in every cycle in which ``out_ready`` is high.
 The path from ``in_*`` to ``out_*`` is then a rigid pipeline that advances in steps, so a stall during a gap delays the next frame with the frame before it.
+A cycle s with ``out_ready`` low freezes the partition in cycle s + 1, and the input slice, then full, holds ``in_ready`` low in cycle s + 2.
 
 Malformed input
 ---------------
