@@ -1,0 +1,80 @@
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DEFAULT_GOAL := synth
+
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+STAMP := flow/lib/stamp.sh
+RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
+SYNTH_SCRIPTS := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/dont_use.tcl
+
+.PHONY: synth synth-enc_port synth-belchen_enc model-test bench early ci signoff depths FORCE
+FORCE:
+
+# SYNTHESIS
+synth: synth-enc_port synth-belchen_enc
+
+build/enc_port/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) $(SYNTH_SCRIPTS) flow/enc_port/setup.tcl --text "$$(yosys -V)"
+
+build/enc_port/1_synth.v: build/enc_port/1_synth.stamp
+	LEVEL=enc_port yosys -q -l build/enc_port/1_synth.log -c flow/lib/synth.tcl
+
+synth-enc_port: build/enc_port/1_synth.v
+
+build/belchen_enc/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL) $(SYNTH_SCRIPTS) flow/belchen_enc/setup.tcl --text "$$(yosys -V)"
+
+build/belchen_enc/1_synth.v: build/belchen_enc/1_synth.stamp
+	LEVEL=belchen_enc yosys -q -l build/belchen_enc/1_synth.log -c flow/lib/synth.tcl
+
+synth-belchen_enc: build/belchen_enc/1_synth.v
+
+# PLACE AND ROUTE
+-include flow/pnr.mk
+
+# MODEL
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# SIGN-OFF CHECKS
+# Every run writes to a folder of its own, since signoff empties its folder first.
+bench-enc_port:
+	signoff run signoff/enc_port.toml --only lock,design,bench --out build/signoff/enc_port.bench
+
+bench-belchen_enc:
+	signoff run signoff/belchen_enc.toml --only lock,design,bench --out build/signoff/belchen_enc.bench
+
+bench: bench-enc_port bench-belchen_enc
+
+early-enc_port:
+	signoff run signoff/enc_port.toml --early build/enc_port/3_1_gpl.odb --out build/signoff/enc_port.early
+
+early-belchen_enc: synth-belchen_enc
+	signoff run signoff/belchen_enc.toml --early build/belchen_enc/1_synth.v --out build/signoff/belchen_enc.early
+
+early: early-enc_port early-belchen_enc
+
+.PHONY: bench-enc_port bench-belchen_enc early-enc_port early-belchen_enc
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) model-test
+	$(MAKE) bench
+	$(MAKE) early-belchen_enc
+	$(MAKE) place-gpl-enc_port
+	$(MAKE) check-floorplan
+	$(MAKE) early-enc_port
+
+# FULL SIGN-OFF
+# The stage files append their final targets to SIGNOFF_BUILD.
+SIGNOFF_BUILD += synth-enc_port synth-belchen_enc
+
+# The top's own run is judged even when the partition's fails, so both verdicts are seen.
+signoff:
+	$(MAKE) $(SIGNOFF_BUILD)
+	status=0; \
+	signoff run signoff/enc_port.toml --out build/signoff/enc_port || status=1; \
+	signoff run signoff/belchen_enc.toml --out build/signoff/belchen_enc || status=1; \
+	exit $$status

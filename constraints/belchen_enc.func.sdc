@@ -1,0 +1,85 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Scan enable is low in func, so the scan inputs of the flip-flops and the clock gates' test enables carry no timed path.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is low in func, so the reset synchronisers are in use and their bypass is not timed.
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Packet buffer
+set inputs [get_ports {in_valid[*] in_data[*] in_start[*] in_end[*] in_empty[*] in_len[*] in_tunnel[*] in_optset[*]}]
+set outputs [get_ports {in_ready[*]}]
+set_input_delay {*}$core -max 425 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 425 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# MAC
+set inputs [get_ports {out_ready[*]}]
+set outputs [get_ports {out_valid[*] out_data[*] out_start[*] out_end[*] out_empty[*] out_len[*] out_tunnel[*] out_optset[*]}]
+set_input_delay {*}$core -max 375 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 375 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Register ring
+set inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 2500 $inputs
+set_input_delay {*}$ring -min 0 $inputs
+set_output_delay {*}$ring -max 2500 $outputs
+set_output_delay {*}$ring -min 0 $outputs
+
+# Scan ports
+# The chains carry no data in func. Half a period outside keeps their paths timed without binding the layout.
+set inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 470 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 470 $outputs
+set_output_delay {*}$core -min 0 $outputs
+set_input_delay {*}$ring -max 2500 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 2500 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+
+# RESETS
+# Both reset pins are asynchronous and reach only their two-flop synchronisers, so their delay is bounded by one clk period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The synchronisers capture the reset pins asynchronously, so they have no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# Requests from the ring node enter enc_sync first stages, and the hold register is qualified data that stays stable until the acknowledge, so ring_clk to clk is bounded by one clk period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The capture from ring_clk to clk is asynchronous, so it has no hold check.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Acknowledges, snapshot completions and the core reset state enter enc_sync first stages on ring_clk, bounded by one clk period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The capture from clk to ring_clk is asynchronous, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# PARTITION CONFIGURATION PORTS
+# The broadcast is stable from three cycles before the write strobe until cfg_free rises, as the assertion in enc_cfg_writer checks, so it has three cycles to reach every partition.
+set_multicycle_path -setup 3 -to [get_pins {u_port*/cfg_wr_data[*] u_port*/cfg_wr_index[*] u_port*/cfg_wr_target[*]}]
+# Hold goes back to the launch edge, since the broadcast does not change until the write is done.
+set_multicycle_path -hold 2 -to [get_pins {u_port*/cfg_wr_data[*] u_port*/cfg_wr_index[*] u_port*/cfg_wr_target[*]}]

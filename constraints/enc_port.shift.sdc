@@ -1,0 +1,45 @@
+# CLOCK
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs ship a typical view only, so their delays carry 10% either way at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# TEST CONTROLS
+# Shifting holds scan enable high, which selects every flip-flop's scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode is high while shifting, which keeps the SRAMs disabled.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# The tester and the top take a quarter of the 10 ns scan period outside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains
+set inputs [get_ports {scan_in[*]}]
+set outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 2500 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2500 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Other ports
+set inputs [get_ports {rst_n scan_en test_mode in_valid in_data[*] in_start in_end in_empty[*] in_len[*] in_tunnel[*] in_optset[*] out_ready cfg_wr_en cfg_wr_data[*] cfg_wr_index[*] cfg_wr_target[*]}]
+set outputs [get_ports {in_ready in_open out_valid out_data[*] out_start out_end out_empty[*] out_len[*] out_tunnel[*] out_optset[*] cfg_free}]
+set_input_delay {*}$outside -max 2500 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2500 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,52 @@
+include = "signoff/belchen_enc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/belchen_enc/1_synth.v"
+odb = "build/belchen_enc/6_final.odb"
+gds = "build/belchen_enc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/belchen_enc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/belchen_enc.shift.sdc"]
+
+[[macro]]
+name = "enc_port"
+lef = "build/enc_port/views/enc_port.lef"
+gds = "build/enc_port/6_final.gds"
+lib = { slow = "build/enc_port/views/enc_port_SS.lib", typical = "build/enc_port/views/enc_port_TT.lib", fast = "build/enc_port/views/enc_port_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# Test mode passes both reset pins straight to the logic, so while shifting they are ordinary scan-controlled inputs.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronisers so that scan controls the resets"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "both reset pins are asynchronous and each enters enc_reset_sync on its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops and stitched into nine chains by location at placement"

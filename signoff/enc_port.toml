@@ -1,0 +1,42 @@
+include = "signoff/enc_port.limits.toml"
+design = "designs/enc_port.json"
+
+[files]
+synth = "build/enc_port/1_synth.v"
+odb = "build/enc_port/6_final.odb"
+gds = "build/enc_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enc_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enc_port.shift.sdc"]
+
+# Every partition port meets a register of the top across the strip.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flip-flops and stitched into eight chains by location at placement"
