@@ -34,7 +34,7 @@ module enc_hash (
         end
     endfunction
 
-    // Effect of the initial value and the final inversion on the result.
+    // Initial value and final inversion
     function [31:0] crc_offset;
         input integer message_bits;
         integer order;

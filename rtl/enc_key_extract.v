@@ -63,7 +63,7 @@ module enc_key_extract (
     endgenerate
 
     // FRAME TYPE
-    // The five types exclude each other, so the key is a plain AND-OR of the five layouts.
+    // The five types exclude each other, which lets the key be a plain AND-OR of their layouts.
     wire vlan_tagged;
     wire plain_ipv4;
     wire plain_ipv6;

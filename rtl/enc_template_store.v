@@ -83,7 +83,7 @@ module enc_template_store (
     end
 
     // STAGING REGISTER
-    // The read data is valid for this one cycle only, so the load never waits for the pipeline.
+    // The load ignores the stall because the read data lasts one cycle only.
     genvar group;
     generate
         for (group = 0; group < 8; group = group + 1) begin : g_staging
