@@ -7,7 +7,7 @@ export NUM_THREADS
 
 STAMP := flow/lib/stamp.sh
 RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
-SYNTH_SCRIPTS := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/dont_use.tcl
+SYNTH_SCRIPTS := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/dont_use.txt
 
 .PHONY: synth synth-enc_port synth-belchen_enc model-test bench early ci signoff depths FORCE
 FORCE:

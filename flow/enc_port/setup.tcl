@@ -13,7 +13,7 @@ set synth_blackboxes {}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 source flow/lib/kit.tcl
-source flow/lib/dont_use.tcl
+set dont_use_cells [dont_use_patterns flow/lib/dont_use.txt]
 
 # CORNERS
 set corners {SS TT FF}
