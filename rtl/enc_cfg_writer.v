@@ -75,6 +75,8 @@ module enc_cfg_writer (
 
     // BROADCAST
     // The broadcast loads only on a commit and never in reset, since a strobed port may still be writing.
+    // It is held inverted because the kit's flip-flops have only an inverted output, so the
+    // hold register feeds it and it feeds the partitions without inverters.
     localparam WIDTH = 266;
     localparam GROUP_SIZE = 54;
 
@@ -87,7 +89,7 @@ module enc_cfg_writer (
     generate
         for (group = 0; group < 5; group = group + 1) begin : g_broadcast
             localparam SIZE = (group == 4) ? WIDTH - 4 * GROUP_SIZE : GROUP_SIZE;
-            reg  [SIZE-1:0] broadcast_bits;
+            reg  [SIZE-1:0] broadcast_bits_n;
             wire            broadcast_clk;
 
             enc_clock_gate u_broadcast_gate (
@@ -98,10 +100,10 @@ module enc_cfg_writer (
             );
 
             always @(posedge broadcast_clk) begin
-                broadcast_bits <= hold_bus[group*GROUP_SIZE +: SIZE];
+                broadcast_bits_n <= ~hold_bus[group*GROUP_SIZE +: SIZE];
             end
 
-            assign broadcast_bus[group*GROUP_SIZE +: SIZE] = broadcast_bits;
+            assign broadcast_bus[group*GROUP_SIZE +: SIZE] = ~broadcast_bits_n;
         end
     endgenerate
 

@@ -64,8 +64,8 @@ module enc_port_counters (
             reg  [31:0] low;
             reg  [31:0] high;
             reg         carry;
-            reg  [31:0] snapshot_low;
-            reg  [31:0] snapshot_high;
+            reg  [31:0] snapshot_low_n;
+            reg  [31:0] snapshot_high_n;
             wire [32:0] low_sum;
             wire        low_clk;
             wire        high_clk;
@@ -85,6 +85,8 @@ module enc_port_counters (
             end
 
             // Reset opens the snapshot gates, so the snapshots load the cleared counters.
+            // The kit's flip-flops have only an inverted output, so a snapshot held inverted loads
+            // straight from the counter without an inverter on each bit.
             enc_clock_gate u_low_gate (
                 .clk         (clk),
                 .enable      (capture_low | ~rst_n),
@@ -100,14 +102,14 @@ module enc_port_counters (
             );
 
             always @(posedge low_clk) begin
-                snapshot_low <= low;
+                snapshot_low_n <= ~low;
             end
 
             always @(posedge high_clk) begin
-                snapshot_high <= high;
+                snapshot_high_n <= ~high;
             end
 
-            assign snapshot[counter] = {snapshot_high, snapshot_low};
+            assign snapshot[counter] = ~{snapshot_high_n, snapshot_low_n};
         end
     endgenerate
 

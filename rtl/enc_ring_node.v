@@ -44,7 +44,7 @@ module enc_ring_node #(
     reg         message_valid;
     reg  [63:0] message;
     reg         response_valid;
-    reg  [63:0] response;
+    reg  [63:0] response_n;
     wire [1:0]  operation;
     wire [5:0]  node;
     wire [15:0] address;
@@ -167,6 +167,8 @@ module enc_ring_node #(
 
     // STAGING WORDS AND HOLD REGISTER
     // Ring reset opens every gate here and loads zeros, so the hold register copies the cleared staging words.
+    // The kit's flip-flops have only an inverted output, so the staging words are held inverted
+    // and the hold register loads from them without an inverter on each bit.
     wire [31:0]  write_word;
     wire [255:0] staging;
     wire [17:0]  commit_fields;
@@ -181,7 +183,7 @@ module enc_ring_node #(
     generate
         for (word = 0; word < 8; word = word + 1) begin : g_stage
             localparam [15:0] STAGE_ADDRESS = ADDRESS_STAGE_BASE + word;
-            reg  [31:0] stage_bits;
+            reg  [31:0] stage_bits_n;
             wire        stage_clk;
 
             enc_clock_gate u_stage_gate (
@@ -192,10 +194,10 @@ module enc_ring_node #(
             );
 
             always @(posedge stage_clk) begin
-                stage_bits <= write_word;
+                stage_bits_n <= ~write_word;
             end
 
-            assign staging[word*32 +: 32] = stage_bits;
+            assign staging[word*32 +: 32] = ~stage_bits_n;
         end
     endgenerate
 
@@ -259,6 +261,7 @@ module enc_ring_node #(
     end
 
     // RESPONSE STAGE
+    // The response is held inverted, so the output pins need no inverter.
     always @(posedge ring_clk) begin
         if (!rst_n) begin
             response_valid <= 1'b0;
@@ -268,10 +271,10 @@ module enc_ring_node #(
     end
 
     always @(posedge ring_clk) begin
-        response <= read ? {2'd3, message[61:32], read_value} : message;
+        response_n <= ~(read ? {2'd3, message[61:32], read_value} : message);
     end
 
     assign ring_out_valid = response_valid;
-    assign ring_out_data = response;
+    assign ring_out_data = ~response_n;
 
 endmodule

@@ -62,13 +62,15 @@ module enc_stream_slice #(
     end
 
     // SLOT DATA
+    // The kit's flip-flops have only an inverted output, so the head entry is held inverted
+    // and drives the bus without an inverter on each bit.
     genvar group;
     generate
         for (group = 0; group < 5; group = group + 1) begin : g_group
             localparam SIZE = (group == 4) ? WIDTH - 4 * GROUP_SIZE : GROUP_SIZE;
             wire            head_clk;
             wire            skid_clk;
-            reg  [SIZE-1:0] head_bits;
+            reg  [SIZE-1:0] head_bits_n;
             reg  [SIZE-1:0] skid_bits;
 
             enc_clock_gate u_head_gate (
@@ -86,14 +88,14 @@ module enc_stream_slice #(
             );
 
             always @(posedge head_clk) begin
-                head_bits <= room ? in_bus[group*GROUP_SIZE +: SIZE] : skid_bits;
+                head_bits_n <= ~(room ? in_bus[group*GROUP_SIZE +: SIZE] : skid_bits);
             end
 
             always @(posedge skid_clk) begin
                 skid_bits <= in_bus[group*GROUP_SIZE +: SIZE];
             end
 
-            assign head_bus[group*GROUP_SIZE +: SIZE] = head_bits;
+            assign head_bus[group*GROUP_SIZE +: SIZE] = ~head_bits_n;
         end
     endgenerate
 
