@@ -78,3 +78,8 @@ signoff:
 	signoff run signoff/enc_port.toml --out build/signoff/enc_port || status=1; \
 	signoff run signoff/belchen_enc.toml --out build/signoff/belchen_enc || status=1; \
 	exit $$status
+
+# DELAY DEPTHS
+# The bench cannot override parameters, so each accepted depth gets its own copy of the RTL.
+depths:
+	tests/depths.sh 7 8 9 10 11

@@ -42,7 +42,8 @@ foreach corner $corners {
 # SYNTHESIS
 set clock_period 941
 set synth_lib_files [kit_libs LVT SS]
-set synth_macro_libs {}
+# The SRAM views are read only so that the partition's sources elaborate around its black box.
+set synth_macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib]
 
 # CONSTRAINTS
 set sdc_files(func) constraints/belchen_enc.func.sdc
