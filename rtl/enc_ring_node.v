@@ -31,11 +31,10 @@ module enc_ring_node #(
     localparam [15:0] ADDRESS_STATUS = 16'h0001;
     localparam [15:0] ADDRESS_STATUS_CLEAR = 16'h0002;
     localparam [15:0] ADDRESS_PARAMS = 16'h0003;
-    localparam [15:0] ADDRESS_STAGE_BASE = 16'h0008;
-    localparam [12:0] ADDRESS_STAGE = 13'h0001;  // 0x0008 to 0x000F
+    localparam [15:0] ADDRESS_STAGE = 16'h0008;    // eight words
     localparam [15:0] ADDRESS_COMMIT = 16'h0010;
     localparam [15:0] ADDRESS_SNAPSHOT = 16'h0011;
-    localparam [9:0]  ADDRESS_COUNTER = 10'h004;  // 0x0100 to 0x013F
+    localparam [15:0] ADDRESS_COUNTER = 16'h0100;  // 64 half words
     localparam [31:0] ID_VALUE = 32'h42454E43;
     localparam [3:0]  PORTS = 4'd8;
     localparam [3:0]  DELAY_DEPTH = `ENC_DELAY_DEPTH;
@@ -182,7 +181,7 @@ module enc_ring_node #(
     genvar word;
     generate
         for (word = 0; word < 8; word = word + 1) begin : g_stage
-            localparam [15:0] STAGE_ADDRESS = ADDRESS_STAGE_BASE + word;
+            localparam [15:0] STAGE_ADDRESS = ADDRESS_STAGE + word;
             reg  [31:0] stage_bits_n;
             wire        stage_clk;
 
@@ -231,7 +230,7 @@ module enc_ring_node #(
     // The select is taken from the ring input, so the snapshot word has a whole ring cycle to arrive.
     wire count_read_in;
 
-    assign count_read_in = ring_in_valid & (ring_in_data[63:62] == 2'd2) & (ring_in_data[61:56] == NODE_ID) & (ring_in_data[47:38] == ADDRESS_COUNTER);
+    assign count_read_in = ring_in_valid & (ring_in_data[63:62] == 2'd2) & (ring_in_data[61:56] == NODE_ID) & (ring_in_data[47:38] == ADDRESS_COUNTER[15:6]);
 
     always @(posedge ring_clk) begin
         if (!rst_n) begin
@@ -251,9 +250,9 @@ module enc_ring_node #(
             read_value = status;
         end else if (address == ADDRESS_PARAMS) begin
             read_value = {18'd0, NODE_ID, PORTS, DELAY_DEPTH};
-        end else if (address[15:3] == ADDRESS_STAGE) begin
+        end else if (address[15:3] == ADDRESS_STAGE[15:3]) begin
             read_value = staging[address[2:0]*32 +: 32];
-        end else if (address[15:6] == ADDRESS_COUNTER) begin
+        end else if (address[15:6] == ADDRESS_COUNTER[15:6]) begin
             read_value = address[0] ? count_word[63:32] : count_word[31:0];
         end else begin
             read_value = 32'd0;

@@ -112,6 +112,7 @@ module enc_stream_slice #(
             wire frame_end;
             wire closed_next;
 
+            // The reset term closes in_ready in the first cycle of a core reset, one edge before any register could.
             assign in_ready = ready_q & rst_n;
             assign in_beat = in_valid & in_ready;
 
