@@ -78,12 +78,18 @@ module belchen_enc #(
 
     assign handshake_reset_n = core_reset_n & ring_reset_core_n;
 
-    // One reset register stands in front of each partition.
-    (* keep *) reg [7:0] port_reset_n;
+    // One reset register stands in front of each partition. Each is kept on its own, since synthesis
+    // would merge the eight into one flip-flop that cannot sit beside every partition.
+    reg [7:0] port_reset_n;
 
-    always @(posedge clk) begin
-        port_reset_n <= {8{core_reset_n}};
-    end
+    genvar reset_port;
+    generate
+        for (reset_port = 0; reset_port < 8; reset_port = reset_port + 1) begin : g_port_reset
+            (* keep *) always @(posedge clk) begin
+                port_reset_n[reset_port] <= core_reset_n;
+            end
+        end
+    endgenerate
 
     // PARTITION BUSES
     wire [7:0]    port_in_valid;
