@@ -57,7 +57,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/belchen_enc/setup.tcl",
-    "sdc": ["constraints/belchen_enc.func.sdc", "constraints/belchen_enc.shift.sdc"]
+    "sdc": ["constraints/belchen_enc.func.sdc"]
   },
   "goal": {"figure": "bench_line_rate_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -55,7 +55,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/enc_port/setup.tcl",
-    "sdc": ["constraints/enc_port.func.sdc", "constraints/enc_port.shift.sdc"]
+    "sdc": ["constraints/enc_port.func.sdc"]
   },
   "goal": {"figure": "bench_line_rate_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

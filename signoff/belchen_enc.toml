@@ -14,6 +14,36 @@ sdc = ["constraints/belchen_enc.func.sdc"]
 name = "shift"
 sdc = ["constraints/belchen_enc.shift.sdc"]
 
+# Scan ports carry no data in func, so they keep half a period outside.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+load_ff = 10
+
+# Clocks, resets and test controls take the port driver of the packet buffer and the MAC.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The tester takes a quarter of the scan period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "enc_port"
 lef = "build/enc_port/views/enc_port.lef"

@@ -23,6 +23,15 @@ output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The tester and the top take a quarter of the scan period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"

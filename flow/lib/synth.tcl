@@ -13,6 +13,16 @@ foreach module $synth_blackboxes { lappend blackbox_args --blackboxed-module $mo
 read_slang --top $design -I $rtl_include {*}$blackbox_args {*}$rtl_files
 hierarchy -check -top $design
 
+# The elaborated parameters of a black box would reach the netlist, which OpenSTA cannot read. The partition
+# is instantiated with its defaults, so they are dropped.
+foreach module $synth_blackboxes {
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [tee -q -s result.string dump t:$module]] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] { setparam -unset $name t:$module }
+}
+
 # Assertions and prints serve simulation only.
 chformal -remove
 delete {t:$print}
