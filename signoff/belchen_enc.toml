@@ -75,6 +75,26 @@ modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
 reason = "both reset pins are asynchronous and each enters enc_reset_sync on its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_toggle*", "u_ring_node.snapshot_toggle*"]
+reason = "commit and snapshot requests are toggles on ring_clk, each taken into clk by enc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_writer.done_toggle*", "snapshot_done*"]
+reason = "commit and snapshot completions are toggles on clk, each taken into ring_clk by enc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_hold*"]
+reason = "the hold register is loaded at a commit and kept until the done toggle returns, and the writer loads its broadcast from it only after the request synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_counters*.g_counter*.snapshot_*"]
+reason = "snapshot words change only while a snapshot is pending, which the ring sees through the snapshot done synchroniser, and a read during a snapshot is specified to return either value"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
