@@ -44,11 +44,16 @@ module enc_port #(
     output wire [7:0]   scan_out
 );
 
-    // The header register is loaded before the aligner needs it, but no later than c5,
-    // because the next frame's lookup replaces the staging registers from c6 on.
+    // The header register is loaded one stage ahead of the aligner's frame register, but no later than c5,
+    // because a lookup stalled in the next frame's c0 replaces the staging registers during this frame's c6.
     localparam integer HEADER_STAGE = (DELAY_DEPTH > 10) ? 5 : DELAY_DEPTH - 5;
     localparam integer FRAME_STAGE = DELAY_DEPTH - 4;
     localparam [13:0] IN_LEN_MAX = 14'd16265;
+
+    // The stage plan above holds for depths 7 to 11 only.
+    initial begin
+        assert (DELAY_DEPTH >= 7 && DELAY_DEPTH <= 11);
+    end
 
     // ADVANCE
     wire advance;
@@ -124,7 +129,8 @@ module enc_port #(
 
     // FRAME WINDOW
     // A start beat opens a window only outside the current one; inside it is a body beat.
-    // The window is taken as six slots until M is known in c2, and in_open is raised for the window's third-last slot.
+    // The window counts six slots until M is known in c2. in_open is high in c(S-3), the cycle in which
+    // the input slice takes the window's last slot, so the next start beat can be taken S slots after this one.
     wire [FRAME_STAGE:1] first_marks;
     wire [9:0]           frame_beats;
     wire                 new_start;
@@ -144,6 +150,7 @@ module enc_port #(
 
     assign open_next = window_sized ? short_window : (window_left == 10'd4);
 
+    // The input slice moves a slot exactly when the partition advances, so in_ready follows out_ready once out of reset.
     assign in_ready = advance & ready_q;
     assign in_open = open_pulse;
 
