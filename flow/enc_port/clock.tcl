@@ -1,0 +1,1 @@
+# The clock tree stage is not built yet.

@@ -1,0 +1,1 @@
+# The ECO stage is not built yet.

@@ -1,0 +1,235 @@
+source flow/lib/pnr.tcl
+open_level enc_port
+
+read_level_lefs
+read_level_liberty SS
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+# CORE SIZE
+# The height holds a column of two template macros and one option macro
+# with their gaps. The width follows from the cell area at the target
+# utilisation, counting the growth that scan, repair and the clock tree
+# will add after synthesis.
+set rows 820
+set core_height [expr {$rows * $::kit_row_height}]
+set utilisation 0.48
+set growth 1.20
+set cell_area [standard_cell_area]
+set macro_area [macro_area]
+set site_width 0.054
+set width_exact [expr {($cell_area * $growth + $macro_area) / ($utilisation * $core_height)}]
+set core_width [expr {ceil($width_exact / $site_width) * $site_width}]
+set derivation [list \
+    [format "standard cells %.1f um2 from the netlist, x %.2f growth = %.1f um2" $cell_area $growth [expr {$cell_area * $growth}]] \
+    [format "macros %.1f um2" $macro_area] \
+    [format "core height %d rows x %.2f um = %.2f um" $rows $::kit_row_height $core_height] \
+    [format "core width (%.1f + %.1f) / (%.2f x %.2f) = %.2f um, %.3f um on the site grid" \
+        [expr {$cell_area * $growth}] $macro_area $utilisation $core_height $width_exact $core_width]]
+set handle [open $report_dir/2_floorplan_size.txt w]
+foreach line $derivation {
+    puts $line
+    puts $handle $line
+}
+close $handle
+
+# OUTLINE
+# A margin of four rows keeps the M5 straps clear of the pins on the edge.
+set margin 1.08
+initialize_floorplan -site $::kit_site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# MACROS
+# Template macros T0 and T1 (west, north to south) and T2 and T3 (east),
+# option macros O0 and O1 at the south end of each column. Pins lie on the
+# left edge in R0, so the west column is mirrored (MY) to face the centre.
+set macro_gap 2.0
+set columns {
+    west MY {
+        fakeram_256x128 u_templates/u_sram0/u_macro
+        fakeram_256x128 u_templates/u_sram1/u_macro
+        fakeram7_64x256 u_options/u_sram0/u_macro
+    }
+    east R0 {
+        fakeram_256x128 u_templates/u_sram2/u_macro
+        fakeram_256x128 u_templates/u_sram3/u_macro
+        fakeram7_64x256 u_options/u_sram1/u_macro
+    }
+}
+set core [[level_block] getCoreArea]
+set m4_pitch [dbu 0.048]
+foreach {side orientation members} $columns {
+    set column_height [expr {($macro_gap) * ([llength $members] / 2 - 1)}]
+    foreach {master pattern} $members {
+        set column_height [expr {$column_height + [um [[[find_macro $master $pattern] getMaster] getHeight]]}]
+    }
+    set top [expr {[um [$core yMax]] - ($core_height - $column_height) / 2}]
+    foreach {master pattern} $members {
+        set inst [find_macro $master $pattern]
+        set width [um [[$inst getMaster] getWidth]]
+        set height [um [[$inst getMaster] getHeight]]
+        set x [expr {$side eq "west" ? [um [$core xMin]] : [um [$core xMax]] - $width}]
+        # Bottom edge on the M4 track pitch, so that the macro's M4 pins sit on tracks.
+        set y [um [expr {int([dbu [expr {$top - $height}]] / $m4_pitch) * $m4_pitch}]]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        puts [format "macro %-36s %-16s %s at %.3f %.3f" [$inst getName] $master $orientation $x $y]
+        set top [expr {$y - $macro_gap}]
+    }
+    set end_gap [expr {($core_height - $column_height) / 2}]
+}
+if {[check_macros] > 0} {
+    fail "illegal macro placement"
+}
+
+# KEEP-OUTS
+# Rows are cut 1 um around every macro. On the pin edge a further 2 um is
+# kept free of global placement by a soft blockage, which legalisation may
+# fill later, so that the hold buffers that the macros' 50 ps hold needs
+# find room at the pins.
+set keepout 1.0
+set hold_strip 2.0
+foreach inst [block_macros] {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        set x0 [expr {[$box xMax] + [dbu $keepout]}]
+        set x1 [expr {$x0 + [dbu $hold_strip]}]
+    } else {
+        set x1 [expr {[$box xMin] - [dbu $keepout]}]
+        set x0 [expr {$x1 - [dbu $hold_strip]}]
+    }
+    set blockage [odb::dbBlockage_create [level_block] $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
+}
+
+# TAPS
+# The vertical halo also covers the strips between the columns and the
+# core's north and south edges, which are too low for useful cells.
+set row_halo [expr {max($keepout, $end_gap + $::kit_row_height)}]
+tapcell -distance 25 -tapcell_master $::kit_tap -endcap_master $::kit_tap \
+    -halo_width_x $keepout -halo_width_y $row_halo
+
+# Rows under 14 um beside a macro get no taps, so no cell may sit there.
+set short_rows 0
+foreach row [[level_block] getRows] {
+    set box [$row getBBox]
+    if {[um [$box dx]] < 14.0} {
+        create_blockage -region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        incr short_rows
+    }
+}
+puts "blocked $short_rows rows under 14 um"
+
+# POWER GRID
+# M1 and M2 rails, M5 and M6 straps with the partition's supply pins on M6.
+# The macros' supply pins are horizontal M4 stripes at a 0.768 um pitch,
+# reached by M5 straps of a macro grid over each macro.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name macros -macro -cells $macros -orient {R0 MY MX R180} \
+    -voltage_domains CORE -halo [list $keepout $keepout $keepout $keepout]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+pdngen
+
+# PINS
+# Fixed order, in bit order within each bus, which the abstract and the
+# top's own pins follow. North and south pins alternate M5 and M3, west and
+# east pins M4 and M6, and every pin lies over the channel between the
+# macro columns, where the macros' M1-M4 obstructions leave its layer free.
+proc column_edge {side y_probe} {
+    set core [[level_block] getCoreArea]
+    set edge [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]
+    foreach inst [block_macros] {
+        set box [$inst getBBox]
+        if {[$box yMin] > [dbu [expr {$y_probe + 30}]] || [$box yMax] < [dbu [expr {$y_probe - 30}]]} {
+            continue
+        }
+        if {$side eq "west" && [$box xMin] == [$core xMin]} {
+            set edge [expr {max($edge, [$box xMax])}]
+        }
+        if {$side eq "east" && [$box xMax] == [$core xMax]} {
+            set edge [expr {min($edge, [$box xMin])}]
+        }
+    }
+    return [um $edge]
+}
+set die [[level_block] getDieArea]
+set pin_inset 2.0
+set north_low [expr {[column_edge west [um [$core yMax]]] + $pin_inset}]
+set north_high [expr {[column_edge east [um [$core yMax]]] - $pin_inset}]
+set south_low [expr {[column_edge west [um [$core yMin]]] + $pin_inset}]
+set south_high [expr {[column_edge east [um [$core yMin]]] - $pin_inset}]
+set centre [expr {[um [$die xMax]] / 2}]
+
+place_edge_pins north [list clk] [expr {$centre - 0.1}] [expr {$centre + 0.1}] M5
+set clk_gap 1.0
+set north_west [ports_of {rst_n scan_en test_mode cfg_wr_en cfg_wr_target cfg_wr_index cfg_free}]
+lappend north_west {*}[lrange [port_bits cfg_wr_data] 0 127]
+lappend north_west {*}[lrange [port_bits in_data] 0 127]
+lappend north_west {*}[ports_of {in_valid in_start in_end in_empty in_len}]
+set north_east [ports_of {in_tunnel in_optset in_ready in_open}]
+lappend north_east {*}[lrange [port_bits in_data] 128 255]
+lappend north_east {*}[lrange [port_bits cfg_wr_data] 128 255]
+place_edge_pins north $north_west $north_low [expr {$centre - $clk_gap}] {M5 M3}
+place_edge_pins north $north_east [expr {$centre + $clk_gap}] $north_high {M5 M3}
+
+set south [ports_of {out_valid out_start out_end out_empty out_len out_tunnel out_optset out_data out_ready}]
+place_edge_pins south $south $south_low $south_high {M5 M3}
+
+# Scan pins sit in the gap between the two template macros of each column.
+proc column_gap {side} {
+    set core [[level_block] getCoreArea]
+    set boxes {}
+    foreach inst [block_macros] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "fakeram_256x128" &&
+            (($side eq "west" && [$box xMin] == [$core xMin]) || ($side eq "east" && [$box xMax] == [$core xMax]))} {
+            lappend boxes [list [$box yMin] [$box yMax]]
+        }
+    }
+    set boxes [lsort -integer -index 0 $boxes]
+    return [list [um [lindex $boxes 0 1]] [um [lindex $boxes 1 0]]]
+}
+lassign [column_gap west] gap_low gap_high
+place_edge_pins west [port_bits scan_in] [expr {$gap_low + 0.2}] [expr {$gap_high - 0.2}] {M4 M6}
+lassign [column_gap east] gap_low gap_high
+place_edge_pins east [port_bits scan_out] [expr {$gap_low + 0.2}] [expr {$gap_high - 0.2}] {M4 M6}
+
+set left [unplaced_pins]
+if {[llength $left] > 0} {
+    fail "pins without a place: $left"
+}
+set handle [open $report_dir/pin_order.txt w]
+foreach bterm [[level_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            puts $handle [format "%-20s %-3s %10.3f %10.3f" [$bterm getName] [[$box getTechLayer] getName] \
+                [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+}
+close $handle
+
+# CHECKS
+if {[count_unconnected_supply] > 0} {
+    fail "[count_unconnected_supply] supply pins are not connected"
+}
+report_cells $report_dir/2_floorplan_cells.txt
+write_db $build_dir/2_floorplan.odb

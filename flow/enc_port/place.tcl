@@ -1,0 +1,39 @@
+source flow/lib/pnr.tcl
+open_level enc_port
+
+read_db $build_dir/3_1_gpl.odb
+read_level_liberty SS
+read_checked_sdc $sdc_files(func)
+set_kit_rc
+apply_dont_use
+
+# SCAN STITCH
+scan_stitch 8 scan_in scan_out $report_dir/3_scan_chains.txt
+check_constrained $report_dir/3_check_setup.txt
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+
+# CHECKS
+tee -variable placement_report [list check_placement -verbose]
+if {[regexp {\[ERROR} $placement_report]} {
+    fail "check_placement failed"
+}
+if {[check_macros] > 0} {
+    fail "illegal macro placement"
+}
+global_connect
+check_supplies
+
+# REPORTS
+report_timing_summary $report_dir/3_place_timing.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/3_place_paths.txt
+report_cells $report_dir/3_place_cells.txt
+write_db $build_dir/3_place.odb

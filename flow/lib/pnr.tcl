@@ -1,0 +1,662 @@
+# LEVEL
+# Reads the level's settings (flow/LEVEL/setup.tcl). BUILD_DIR moves the
+# stage databases elsewhere, for trial runs.
+proc open_level {level} {
+    uplevel #0 [list source flow/$level/setup.tcl]
+    if {[info exists ::env(BUILD_DIR)]} {
+        set ::build_dir $::env(BUILD_DIR)
+        set ::report_dir $::build_dir/reports
+    }
+    file mkdir $::report_dir
+    set_thread_count $::num_threads
+}
+
+proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# KIT
+set ::kit_site asap7sc7p5t
+set ::kit_tap TAPCELL_ASAP7_75t_L
+set ::kit_row_height 0.27
+
+proc read_level_lefs {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $::macros {
+        read_lef $::macro_lef($macro)
+    }
+}
+
+proc read_level_liberty {corner} {
+    suppress_message STA 1212
+    foreach lib $::lib_files($corner) {
+        read_liberty $lib
+    }
+}
+
+# The platform's layer RC, with clock wires on M5 (19 ohm/um) instead of
+# the platform's 51 ohm/um, which overstates insertion delay.
+proc set_kit_rc {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc apply_dont_use {} {
+    foreach pattern $::dont_use_cells {
+        set cells [get_lib_cells -quiet */$pattern]
+        if {[llength $cells] > 0} {
+            set_dont_use $cells
+        }
+    }
+}
+
+proc level_block {} {
+    return [ord::get_db_block]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[level_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[level_block] getDbUnitsPerMicron])}]
+}
+
+# MACROS
+proc block_macros {} {
+    set macros {}
+    foreach inst [[level_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+# The macro of a master whose hierarchical name matches a pattern in which
+# / stands for either separator (flat netlists keep dots in names).
+proc find_macro {master pattern} {
+    set expression "^[string map {/ {[./]}} $pattern]$"
+    set found {}
+    foreach inst [block_macros] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $expression [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[level_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc macro_area {} {
+    set area 0.0
+    foreach inst [block_macros] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+
+# PINS
+# Intervals (in DBU, along the edge) that supply wires take on a layer,
+# widened by the layer's spacing, so that no pin lands on a strap.
+proc supply_intervals {layer_name direction} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+    set spacing [$tech_layer getSpacing]
+    set intervals {}
+    foreach net [[level_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $tech_layer} {
+                    continue
+                }
+                if {$direction eq "vertical"} {
+                    lappend intervals [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+                } else {
+                    lappend intervals [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+                }
+            }
+        }
+    }
+    return $intervals
+}
+
+proc on_interval {position half_width intervals} {
+    foreach interval $intervals {
+        if {$position + $half_width > [lindex $interval 0] && $position - $half_width < [lindex $interval 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc track_positions {layer_name direction} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[level_block] findTrackGrid $tech_layer]
+    if {$direction eq "vertical"} {
+        return [$grid getGridX]
+    }
+    return [$grid getGridY]
+}
+
+# Places pins in the given order along one edge between two positions (um),
+# cycling through the layers, each pin on the nearest free track of its
+# layer that keeps the order.
+proc place_edge_pins {edge names from to layers {length 0.4}} {
+    set count [llength $names]
+    if {$count == 0} {
+        return
+    }
+    set die [[level_block] getDieArea]
+    set direction [expr {$edge in {north south} ? "vertical" : "horizontal"}]
+    set pitch [expr {($to - $from) / double($count)}]
+    foreach layer $layers {
+        set width($layer) [[[ord::get_db_tech] findLayer $layer] getWidth]
+        set blocked [supply_intervals $layer $direction]
+        set free($layer) {}
+        foreach track [track_positions $layer $direction] {
+            if {$track >= [dbu $from] && $track <= [dbu $to] && ![on_interval $track [expr {$width($layer) / 2}] $blocked]} {
+                lappend free($layer) $track
+            }
+        }
+        set next($layer) 0
+    }
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set target [dbu [expr {$from + ($index + 0.5) * $pitch}]]
+        set tracks $free($layer)
+        set nearest [expr {max($next($layer), [lsearch -sorted -integer -bisect $tracks $target])}]
+        if {$nearest + 1 < [llength $tracks] &&
+            abs([lindex $tracks [expr {$nearest + 1}]] - $target) < abs([lindex $tracks $nearest] - $target)} {
+            incr nearest
+        }
+        if {$nearest >= [llength $tracks]} {
+            fail "no free $layer track for pin $name"
+        }
+        set next($layer) [expr {$nearest + 1}]
+        set position [um [lindex $tracks $nearest]]
+        set pin_width [um $width($layer)]
+        set half [expr {$length / 2}]
+        switch $edge {
+            north {set location [list $position [expr {[um [$die yMax]] - $half}]]; set size [list $pin_width $length]}
+            south {set location [list $position [expr {[um [$die yMin]] + $half}]]; set size [list $pin_width $length]}
+            west  {set location [list [expr {[um [$die xMin]] + $half}] $position]; set size [list $length $pin_width]}
+            east  {set location [list [expr {[um [$die xMax]] - $half}] $position]; set size [list $length $pin_width]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+        incr index
+    }
+}
+
+# Port bits of a bus in bit order, or the scalar port itself.
+proc port_bits {name} {
+    set bits {}
+    foreach bterm [[level_block] getBTerms] {
+        set bterm_name [$bterm getName]
+        if {$bterm_name eq $name} {
+            return [list $name]
+        }
+        if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]$" $bterm_name -> bit]} {
+            lappend bits [list $bit $bterm_name]
+        }
+    }
+    if {[llength $bits] == 0} {
+        fail "no port named $name"
+    }
+    set ordered {}
+    foreach pair [lsort -integer -index 0 $bits] {
+        lappend ordered [lindex $pair 1]
+    }
+    return $ordered
+}
+
+proc ports_of {names} {
+    set bits {}
+    foreach name $names {
+        lappend bits {*}[port_bits $name]
+    }
+    return $bits
+}
+
+proc unplaced_pins {} {
+    set names {}
+    foreach bterm [[level_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set placed 0
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] ne "NONE"} {
+                set placed 1
+            }
+        }
+        if {!$placed} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+# SCAN
+# DFFHQNx1-x3 become SDFHx1-x3, which keep QN and add SE and SI, so the
+# function is unchanged and every chain inverts at each flop. DFFHQx4 has
+# no twin with Q: it becomes SDFHx4 with an inverter on QN.
+proc scan_swap {scan_enable} {
+    set block [level_block]
+    set db [ord::get_db]
+    set se_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    set inverted 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+            set output QN
+        } elseif {[regexp {^DFFHQx4_ASAP7_75t_(L|SL|R)$} $master_name -> vt]} {
+            set drive 4
+            set output Q
+        } elseif {[regexp {^(DFF|DH|DL|SDFL)} $master_name] && ![string match SDFH* $master_name]} {
+            fail "flop [$inst getName] ($master_name) has no scan twin"
+        } else {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set d [[$inst findITerm D] getNet]
+        set clock [[$inst findITerm CLK] getNet]
+        set q [[$inst findITerm $output] getNet]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $scan_master $name]
+        [$scan findITerm D] connect $d
+        [$scan findITerm CLK] connect $clock
+        [$scan findITerm SE] connect $se_net
+        if {$output eq "QN"} {
+            [$scan findITerm QN] connect $q
+        } elseif {$q ne "NULL"} {
+            set qn [odb::dbNet_create $block ${name}_qn]
+            [$scan findITerm QN] connect $qn
+            set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$vt] ${name}_q]
+            [$inverter findITerm A] connect $qn
+            [$inverter findITerm Y] connect $q
+            incr inverted
+        }
+        incr swapped
+    }
+    puts "scan swap: $swapped flops to SDFH, $inverted of them DFFHQx4 with an inverter"
+    return $swapped
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[level_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# First stage of a two-flop synchroniser: the stage1 flop of enc_sync or
+# enc_reset_sync, or a flop whose D comes straight from a flop on another clock.
+proc synchroniser_first_stage {inst} {
+    if {[regexp {(^|[./])stage1(\$|$)} [$inst getName]]} {
+        return 1
+    }
+    set d [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$d eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$d getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set driver_clock [$driver findITerm CLK]
+            if {$driver_clock ne "NULL" && [$driver_clock getNet] ne $clock} {
+                return [expr {[clock_root [$driver_clock getNet]] ne [clock_root $clock]}]
+            }
+        }
+    }
+    return 0
+}
+
+# The net a clock comes from, traced back through clock gates and buffers.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return [$net getName]
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return [$net getName]
+        }
+        set net [$input getNet]
+    }
+    return [$net getName]
+}
+
+# Cuts the flops into bands of equal count from south to north, one chain
+# a band, and orders each band as a serpentine over an odd number of lanes,
+# so that every chain starts at the west edge and ends at the east edge.
+proc scan_order {flops chains lane_height} {
+    set located {}
+    foreach flop $flops {
+        lassign [inst_center $flop] x y
+        lappend located [list $flop $x $y]
+    }
+    set located [lsort -integer -index 2 $located]
+    set total [llength $located]
+    set orders {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $total / $chains}]
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set band [lrange $located $first $last]
+        set low [lindex $band 0 2]
+        set high [lindex $band end 2]
+        set lanes [expr {max(1, int(round(($high - $low) / double([dbu $lane_height]))))}]
+        if {$lanes % 2 == 0} {
+            incr lanes
+        }
+        set step [expr {max(1.0, ($high - $low + 1) / double($lanes))}]
+        set order {}
+        for {set lane 0} {$lane < $lanes} {incr lane} {
+            set members {}
+            foreach entry $band {
+                set index [expr {min($lanes - 1, int(([lindex $entry 2] - $low) / $step))}]
+                if {$index == $lane} {
+                    lappend members $entry
+                }
+            }
+            if {$lane % 2 == 0} {
+                set members [lsort -integer -index 1 $members]
+            } else {
+                set members [lsort -integer -decreasing -index 1 $members]
+            }
+            foreach entry $members {
+                lappend order [lindex $entry 0]
+            }
+        }
+        # A chain must not end on a synchroniser's first stage.
+        for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+            if {![synchroniser_first_stage [lindex $order $position]]} {
+                break
+            }
+        }
+        if {$position < 0} {
+            fail "chain $chain holds only synchroniser first stages"
+        }
+        set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+        lappend orders $order
+    }
+    return $orders
+}
+
+# Removes the buffers and ties that drove a net which nothing reads now.
+proc remove_dead_drivers {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne {} && [regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+            remove_dead_drivers $input
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc disconnect_port {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    $bterm disconnect
+    remove_dead_drivers $net
+}
+
+# Stitches the chains: scan_in[k] to the first SI, each QN to the next SI,
+# the last QN to scan_out[k]. Writes the chain order to a file.
+proc scan_stitch {chains scan_in scan_out report} {
+    set block [level_block]
+    set orders [scan_order [scan_flops] $chains 5.4]
+    set handle [open $report w]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [lindex $orders $chain]
+        set in_port [$block findBTerm "$scan_in\[$chain\]"]
+        set out_port [$block findBTerm "$scan_out\[$chain\]"]
+        if {$in_port eq "NULL" || $out_port eq "NULL"} {
+            fail "scan port $scan_in\[$chain\] or $scan_out\[$chain\] missing"
+        }
+        set previous [$in_port getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
+            $in_port connect $previous
+        }
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                $si disconnect
+            }
+            $si connect $previous
+            set previous [[$flop findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+                [$flop findITerm QN] connect $previous
+            }
+        }
+        disconnect_port $out_port
+        $out_port connect $previous
+        puts $handle "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+        foreach flop $order {
+            puts $handle "  [$flop getName]"
+        }
+        puts "scan chain $chain: [llength $order] flops"
+    }
+    close $handle
+}
+
+# CHECKS
+proc count_unconnected_supply {} {
+    set count 0
+    foreach inst [[level_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc check_supplies {} {
+    set unconnected [count_unconnected_supply]
+    if {$unconnected > 0} {
+        fail "$unconnected supply pins are not connected"
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            fail "power grid of $net: $message"
+        }
+    }
+}
+
+# Every macro inside the core, on the manufacturing grid, in an orientation
+# that keeps its gates in the kit's direction, and clear of the others.
+proc check_macros {} {
+    set block [level_block]
+    set core [$block getCoreArea]
+    set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+    set macros [block_macros]
+    set errors 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macro $name is not fixed ([$inst getPlacementStatus])"
+            incr errors
+        }
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            puts "macro $name is rotated ([$inst getOrient])"
+            incr errors
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr errors
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr errors
+        }
+        foreach other $macros {
+            if {$other eq $inst} {
+                continue
+            }
+            set b [$other getBBox]
+            if {[$box xMin] < [$b xMax] && [$b xMin] < [$box xMax] && [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax]} {
+                puts "macro $name overlaps [$other getName]"
+                incr errors
+            }
+        }
+    }
+    return $errors
+}
+
+# REPORTS
+proc report_cells {file} {
+    set total 0
+    set slvt 0
+    set flops 0
+    set scan 0
+    set taps 0
+    set buffers 0
+    set area 0.0
+    foreach inst [[level_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            incr taps
+            continue
+        }
+        incr total
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+        }
+        if {[regexp {^(DFF|SDF)} $name]} {
+            incr flops
+        }
+        if {[string match SDFH* $name]} {
+            incr scan
+        }
+        if {[regexp {^(BUF|HB)} $name]} {
+            incr buffers
+        }
+    }
+    set core [[level_block] getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set tap_area [expr {$taps * 0.108 * 0.27}]
+    set utilisation [expr {100.0 * ($area + $tap_area + [macro_area]) / $core_area}]
+    set lines [list \
+        [format "cells %d (taps %d, macros %d)" $total $taps [llength [block_macros]]] \
+        [format "flops %d, scan flops %d, buffers %d" $flops $scan $buffers] \
+        [format "SLVT %d cells, %.1f%%" $slvt [expr {$total ? 100.0 * $slvt / $total : 0}]] \
+        [format "standard cell area %.1f um2, macros %.1f um2, core %.1f um2" $area [macro_area] $core_area] \
+        [format "utilisation %.1f%%" $utilisation]]
+    set handle [open $file w]
+    foreach line $lines {
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# CONSTRAINTS
+# Reads the SDC and fails on any warning, since a warning there is an
+# object that matches nothing or a command that did not apply.
+proc read_checked_sdc {file} {
+    if {![file exists $file]} {
+        fail "constraints $file not found"
+    }
+    tee -variable messages [list read_sdc $file]
+    set warnings [regexp -all -inline -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $messages]
+    if {[llength $warnings] > 0} {
+        fail "[llength $warnings] warnings while reading $file:\n[join $warnings \n]"
+    }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and the rest that
+# check_setup finds all stop the flow.
+proc check_constrained {report} {
+    tee -variable messages [list check_setup -verbose]
+    set handle [open $report w]
+    puts -nonewline $handle $messages
+    close $handle
+    if {[string trim $messages] ne ""} {
+        fail "check_setup is not clean, see $report"
+    }
+}
+
+proc report_timing_summary {file} {
+    estimate_parasitics -placement
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set line [format "setup worst slack %.1f ps, TNS %.1f ps, period %s ps" [expr {$wns * 1e12}] [expr {$tns * 1e12}] $::clock_period]
+    puts $line
+    set handle [open $file w]
+    puts $handle $line
+    close $handle
+    return $wns
+}

@@ -1,0 +1,70 @@
+# FLOORPLAN AND PLACEMENT
+# Each stage runs when the content of its inputs or scripts changes (flow/lib/stamp.sh).
+PNR_LIB := flow/lib/pnr.tcl flow/lib/kit.tcl flow/lib/dont_use.txt
+PNR_TOOLS = --text "$$(openroad -version)"
+
+# A stage's log goes to its build folder, and its tail to the console when it fails.
+define openroad_stage
+	mkdir -p $(dir $(2))
+	openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+.PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan abstract-enc_port picture-enc_port
+.PHONY: floorplan-belchen_enc place-belchen_enc
+
+# PARTITION
+build/enc_port/2_floorplan.stamp: build/enc_port/1_synth.v FORCE
+	@$(STAMP) $@ $< flow/enc_port/floorplan.tcl flow/enc_port/setup.tcl $(PNR_LIB) $(PNR_TOOLS)
+
+build/enc_port/2_floorplan.odb: build/enc_port/2_floorplan.stamp
+	$(call openroad_stage,flow/enc_port/floorplan.tcl,build/enc_port/2_floorplan.log)
+
+build/enc_port/3_1_gpl.stamp: build/enc_port/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/enc_port/global_place.tcl flow/enc_port/setup.tcl constraints/enc_port.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+
+build/enc_port/3_1_gpl.odb: build/enc_port/3_1_gpl.stamp
+	$(call openroad_stage,flow/enc_port/global_place.tcl,build/enc_port/3_1_gpl.log)
+
+build/enc_port/3_place.stamp: build/enc_port/3_1_gpl.odb FORCE
+	@$(STAMP) $@ $< flow/enc_port/place.tcl flow/enc_port/setup.tcl constraints/enc_port.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+
+build/enc_port/3_place.odb: build/enc_port/3_place.stamp
+	$(call openroad_stage,flow/enc_port/place.tcl,build/enc_port/3_place.log)
+
+floorplan-enc_port: build/enc_port/2_floorplan.odb
+place-gpl-enc_port: build/enc_port/3_1_gpl.odb
+place-enc_port: build/enc_port/3_place.odb
+
+# The check always runs, on the placed partition and on the top's floorplan where it exists.
+check-floorplan: build/enc_port/3_place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Abstract and timing views of the placed partition, one session a corner.
+build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/lib/views.tcl
+	$(call openroad_stage,flow/lib/views.tcl,build/enc_port/views/views.log)
+
+abstract-enc_port: build/enc_port/views/enc_port.lef
+
+runs/enc_port_place.png: build/enc_port/3_place.odb scripts/layout_picture.py
+	$(call openroad_stage,flow/lib/write_def.tcl,build/enc_port/3_place_def.log)
+	$(PYTHON_EXE) scripts/layout_picture.py build/enc_port/3_place.def $@
+
+picture-enc_port: runs/enc_port_place.png
+
+# TOP
+build/belchen_enc/2_floorplan.stamp: build/belchen_enc/1_synth.v build/enc_port/views/enc_port.lef FORCE
+	@$(STAMP) $@ build/belchen_enc/1_synth.v build/enc_port/views/enc_port.lef flow/belchen_enc/floorplan.tcl flow/belchen_enc/setup.tcl $(PNR_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/2_floorplan.odb: build/belchen_enc/2_floorplan.stamp
+	$(call openroad_stage,flow/belchen_enc/floorplan.tcl,build/belchen_enc/2_floorplan.log)
+
+build/belchen_enc/3_1_gpl.stamp: build/belchen_enc/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/belchen_enc/place.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/3_1_gpl.odb: build/belchen_enc/3_1_gpl.stamp
+	$(call openroad_stage,flow/belchen_enc/place.tcl,build/belchen_enc/3_1_gpl.log)
+
+floorplan-belchen_enc: build/belchen_enc/2_floorplan.odb
+place-belchen_enc: build/belchen_enc/3_1_gpl.odb
+
+SIGNOFF_BUILD += place-enc_port place-belchen_enc
