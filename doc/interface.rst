@@ -174,7 +174,7 @@ Partition ports
      - in, out
      - chains 0 to 7
 
-The partition's ``in_ready`` is registered and high when the partition will take a slot from the input slice, and its ``out_ready`` is the output slice's registered ready, which is the partition's advance enable.
+The partition's ``out_ready`` is the output slice's registered ready, which is the partition's advance enable. Its ``in_ready`` is that advance ANDed with a registered flag that rises once the partition is out of reset, so the input slice gives up a slot exactly when the partition advances; the path from ``out_ready`` to ``in_ready`` crosses the partition within the two port budgets.
 ``cfg_wr_target``, ``cfg_wr_index`` and ``cfg_wr_data`` are stable from three cycles before the strobe until ``cfg_free`` is high again.
 
 Register ring

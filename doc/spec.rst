@@ -168,7 +168,7 @@ The top's input slice closes ``in_ready`` by itself in the cycle after it takes 
 Every inner frame of 128 bytes or more under a 54-byte header has M of at least 6 and loses no cycle to the window rule.
 
 The latency is fixed, because the MAC's timestamp correction assumes a fixed delay.
-With ``out_ready`` high, the first output beat of a frame is transferred at the top's ``out_*`` ports exactly L = ``DELAY_DEPTH`` + 3 cycles after its start beat was transferred at ``in_*`` (12 at the planned depth).
+With ``out_ready`` high, the first output beat of a frame is transferred at the top's ``out_*`` ports exactly L = ``DELAY_DEPTH`` + 3 cycles after its start beat was transferred at ``in_*`` (14 at the chosen depth of 11).
 Under back-pressure, a start beat transferred in cycle T\ :sub:`in` leaves in the earliest cycle T\ :sub:`out` in which ``out_ready`` is high and T\ :sub:`out` = T\ :sub:`in` + L + K, where K is the number of cycles from T\ :sub:`in` - 1 to T\ :sub:`out` - 1 in which ``out_ready`` is low.
 Every later beat of the frame leaves in order, one beat per cycle in which ``out_ready`` is high.
 
@@ -254,7 +254,7 @@ Call f0 the first rising edge at which the reset pin is sampled low, and e0 the 
 The synchroniser's output is low in every cycle that begins at an edge from f1 to e0, so the logic of that domain is in reset in those cycles and leaves reset in the cycle that begins at e1.
 
 - Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4, so the first start beat after a core reset can be transferred at edge e5. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. During a core reset the ring node refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
-- Ring reset: a message sampled at ``ring_in_*`` at any ``ring_clk`` edge from f2 to e1 is neither answered nor forwarded, and ``ring_out_valid`` is low from the cycle after f2 until forwarded messages reach it again. A message sampled at e2 or later is handled. Staging words, the hold register and status are cleared. Traffic on the ports goes on.
+- Ring reset: a message sampled at ``ring_in_*`` at any ``ring_clk`` edge from f1 to e1 is neither performed, answered nor forwarded, and ``ring_out_valid`` is low from the cycle after f2 until forwarded messages reach it again. A message sampled at e2 or later is handled. Staging words, the hold register and status are cleared. Traffic on the ports goes on.
 - While either reset is seen, both ends of both handshakes are held in reset. A commit or snapshot that is pending when either reset arrives is lost: the ring side clears its pending flags, and a commit that was being carried out may have written some of its ports and not others, so software repeats it. A one-sided reset never makes the other side see a false request or a false acknowledge.
 
 Pipeline
@@ -296,7 +296,7 @@ c0 is two cycles after the start beat's transfer at the top's ``in_*`` ports (T 
      - header by the cycle before header beat 0 enters the aligner
    * - frame delay line
      - ``enc_delay_line``
-     - ``DELAY_DEPTH`` slots (default 9, range 7 to 11), tapped at the last three stages
+     - ``DELAY_DEPTH`` slots (11, range 7 to 11), tapped at the last three stages
      -
    * - aligner
      - ``enc_aligner``
@@ -363,7 +363,7 @@ Size
      - flip-flops
      - main contributors
    * - ``enc_port``
-     - 26,000 at depth 9
+     - 26,000
      - about 6,500
      - delay line (about 290 flip-flops a stage), staging (1,024), header (about 950), aligner, CRC
    * - ``belchen_enc`` own
@@ -378,7 +378,54 @@ The measured counts of the first synthesis are in the section below.
 Measured size
 -------------
 
-The figures of the first synthesis are entered here with the run that gave them (runs/).
+The first synthesis (run S1 in runs/, yosys with ABC mapping for delay at 941 ps on the SS LVT cells) gave these counts, with every ``DELAY_DEPTH`` of the range for the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - ``DELAY_DEPTH``
+     - cells
+     - without buffers and ties
+     - flip-flops
+     - clock gates
+   * - ``enc_port``
+     - 7
+     - 22,312
+     - 20,857
+     - 6,172
+     - 164
+   * - ``enc_port``
+     - 9
+     - 23,350
+     - 21,878
+     - 6,686
+     - 172
+   * - ``enc_port``
+     - 10
+     - 23,884
+     - 22,416
+     - 6,943
+     - 176
+   * - ``enc_port``
+     - 11
+     - 24,327
+     - 22,854
+     - 7,200
+     - 180
+   * - ``belchen_enc`` own
+     -
+     - 38,778
+     - 34,556
+     - 14,729
+     - 242
+
+Depth 11 comes nearest the planned 26,000 cells, so ``DELAY_DEPTH`` is 11 and L is 14, within the limit of 15.
+The partition stays about 1,700 cells under the estimate, which we keep as measured.
+
+The top's own logic is 2.4 times the requirements' 16,000 and 1.3 to 1.6 times the contents-based estimate.
+The kit has no two-input multiplexer cell and its flip-flops have only an inverted output, so every slice bit costs a flip-flop and about two gates, and the 32 64-bit counters with their snapshots cost about 1,400 gates a port.
+The planned size of the top is corrected to the measured count, within the locked ceiling of 48,000 synthesised cells.
 
 Clocks
 ======

@@ -1,4 +1,5 @@
 // Build-time sizes of the port partition.
 
 // Frame delay line depth in beats, 7 to 11; the latency moves one for one with it.
-`define ENC_DELAY_DEPTH 9
+// Set to 11 at the first synthesis, the depth that comes nearest the planned partition size.
+`define ENC_DELAY_DEPTH 11

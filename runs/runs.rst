@@ -1,0 +1,32 @@
+====
+Runs
+====
+
+Each row is one run that decided something; its record is the file named in the first column.
+Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - S1 (synth_first.rst)
+     - 9757ffc
+     - enc_port, belchen_enc
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23,350 (depth 9), 38,778
+     - 
