@@ -1,0 +1,16 @@
+// Rising-edge scan flip-flop with an inverted output, after the kit's Liberty function.
+`timescale 1ps/1ps
+
+module SDFHx1_ASAP7_75t_L (
+    output reg  QN,
+    input  wire D,
+    input  wire SE,
+    input  wire SI,
+    input  wire CLK
+);
+
+    // The output changes 10 ps after the edge, so that zero-delay clock gates and buffers cannot race it.
+    always @(posedge CLK)
+        QN <= #10 ~(SE ? SI : D);
+
+endmodule
