@@ -15,18 +15,26 @@ cat $(1).log
 grep -q '^XCHECK PASS' $(1).log
 endef
 
-XCHECK_NETLIST_RUNS := $(if $(wildcard $(XCHECK_PORT_NETLIST)),xcheck-port-synth) \
-                       $(if $(wildcard $(XCHECK_PORT_NETLIST)),$(if $(wildcard $(XCHECK_TOP_NETLIST)),xcheck-top-synth))
+XCHECK_RUNS := xcheck-top-rtl xcheck-port-rtl \
+               $(if $(wildcard $(XCHECK_PORT_NETLIST)),xcheck-port-synth) \
+               $(if $(wildcard $(XCHECK_PORT_NETLIST)),$(if $(wildcard $(XCHECK_TOP_NETLIST)),xcheck-top-synth))
 
-.PHONY: xcheck xcheck-rtl xcheck-port-synth xcheck-top-synth
+.PHONY: xcheck xcheck-top-rtl xcheck-port-rtl xcheck-port-synth xcheck-top-synth
 
-xcheck: xcheck-rtl $(XCHECK_NETLIST_RUNS)
-	$(if $(XCHECK_NETLIST_RUNS),,@echo "xcheck: no synthesised netlist, RTL only")
+# Every run is judged even when an earlier one fails, so that all verdicts are seen.
+xcheck:
+	$(if $(filter xcheck-port-synth,$(XCHECK_RUNS)),,@echo "xcheck: no synthesised netlist, RTL only")
+	status=0; \
+	for run in $(XCHECK_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; \
+	exit $$status
 
-xcheck-rtl:
+xcheck-top-rtl:
 	mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -I rtl -s xcheck_tb -o $(XCHECK_DIR)/top_rtl.vvp tests/xcheck/xcheck_tb.v $(XCHECK_RTL)
 	$(call xcheck_run,$(XCHECK_DIR)/top_rtl)
+
+xcheck-port-rtl:
+	mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -I rtl -s xcheck_port_tb -o $(XCHECK_DIR)/port_rtl.vvp tests/xcheck/xcheck_port_tb.v $(XCHECK_RTL)
 	$(call xcheck_run,$(XCHECK_DIR)/port_rtl)
 
