@@ -1,6 +1,7 @@
 # FLOORPLAN AND PLACEMENT
 # Each stage runs when the content of its inputs or scripts changes (flow/lib/stamp.sh).
 PNR_LIB := flow/lib/pnr.tcl flow/lib/kit.tcl flow/lib/dont_use.txt
+PYTHON_EXE ?= python3
 PNR_TOOLS = --text "$$(openroad -version)"
 
 # A stage's log goes to its build folder, and its tail to the console when it fails.
@@ -9,7 +10,7 @@ define openroad_stage
 	openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan abstract-enc_port picture-enc_port
+.PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan check-floorplan-belchen_enc abstract-enc_port picture-enc_port
 .PHONY: floorplan-belchen_enc place-belchen_enc
 
 # PARTITION
@@ -35,9 +36,12 @@ floorplan-enc_port: build/enc_port/2_floorplan.odb
 place-gpl-enc_port: build/enc_port/3_1_gpl.odb
 place-enc_port: build/enc_port/3_place.odb
 
-# The check always runs, on the placed partition and on the top's floorplan where it exists.
+# The checks always run, on the placed partition and on the top's global placement.
 check-floorplan: build/enc_port/3_place.odb
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=enc_port openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-belchen_enc: build/belchen_enc/3_1_gpl.odb
+	LEVEL=belchen_enc openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Abstract and timing views of the placed partition, one session a corner.
 build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/lib/views.tcl
@@ -45,8 +49,8 @@ build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/lib/views.tcl
 
 abstract-enc_port: build/enc_port/views/enc_port.lef
 
+# The placement stage writes the DEF beside its database.
 runs/enc_port_place.png: build/enc_port/3_place.odb scripts/layout_picture.py
-	$(call openroad_stage,flow/lib/write_def.tcl,build/enc_port/3_place_def.log)
 	$(PYTHON_EXE) scripts/layout_picture.py build/enc_port/3_place.def $@
 
 picture-enc_port: runs/enc_port_place.png

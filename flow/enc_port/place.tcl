@@ -37,3 +37,4 @@ report_timing_summary $report_dir/3_place_timing.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/3_place_paths.txt
 report_cells $report_dir/3_place_cells.txt
 write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def

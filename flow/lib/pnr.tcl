@@ -179,14 +179,16 @@ proc place_edge_pins {edge names from to layers {length 0.4}} {
                 lappend free($layer) $track
             }
         }
-        set next($layer) 0
     }
+    set last -1
     set index 0
     foreach name $names {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set target [dbu [expr {$from + ($index + 0.5) * $pitch}]]
         set tracks $free($layer)
-        set nearest [expr {max($next($layer), [lsearch -sorted -integer -bisect $tracks $target])}]
+        # The first track past the previous pin, then the nearest to the target.
+        set first [expr {[lsearch -sorted -integer -bisect $tracks $last] + 1}]
+        set nearest [expr {max($first, [lsearch -sorted -integer -bisect $tracks $target])}]
         if {$nearest + 1 < [llength $tracks] &&
             abs([lindex $tracks [expr {$nearest + 1}]] - $target) < abs([lindex $tracks $nearest] - $target)} {
             incr nearest
@@ -194,7 +196,7 @@ proc place_edge_pins {edge names from to layers {length 0.4}} {
         if {$nearest >= [llength $tracks]} {
             fail "no free $layer track for pin $name"
         }
-        set next($layer) [expr {$nearest + 1}]
+        set last [lindex $tracks $nearest]
         set position [um [lindex $tracks $nearest]]
         set pin_width [um $width($layer)]
         set half [expr {$length / 2}]
