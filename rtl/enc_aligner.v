@@ -168,7 +168,7 @@ module enc_aligner (
         stage1_fine <= rotate[1:0];
         stage1_patch_ip <= beat_index == 10'd0;
         stage1_patch_udp <= beat_index == 10'd1;
-        stage1_empty <= last_beat ? out_empty : 5'd0;
+        stage1_empty <= (active & last_beat) ? out_empty : 5'd0;
         stage1_len <= out_len;
         stage1_tunnel <= out_tunnel;
         stage1_optset <= out_optset;
