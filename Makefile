@@ -34,6 +34,10 @@ synth-belchen_enc: build/belchen_enc/1_synth.v
 # PLACE AND ROUTE
 -include flow/pnr.mk
 
+# OWN CHECKS
+-include flow/scan.mk
+-include flow/xcheck.mk
+
 # MODEL
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -71,12 +75,15 @@ ci:
 # The stage files append their final targets to SIGNOFF_BUILD.
 SIGNOFF_BUILD += synth-enc_port synth-belchen_enc
 
-# The top's own run is judged even when the partition's fails, so both verdicts are seen.
+# Every run and check is judged even when an earlier one fails, so that all verdicts are seen.
+SIGNOFF_CHECKS += scan-check xcheck depths
+
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD)
 	status=0; \
 	signoff run signoff/enc_port.toml --out build/signoff/enc_port || status=1; \
 	signoff run signoff/belchen_enc.toml --out build/signoff/belchen_enc || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # DELAY DEPTHS

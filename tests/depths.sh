@@ -10,7 +10,7 @@ fi
 read_design() {
     python3 -c 'import json, sys
 design = json.load(open("design.json"))
-macros = [model for macro in design["macros"] for model in macro.get("model", [])]
+macros = [macro["model"] for macro in design["macros"] if macro.get("model")]
 key = sys.argv[1]
 values = {"rtl": design["files"], "bench": design["bench"]["files"], "models": macros, "top": [design["bench"]["top"]],
           "plusargs": design["bench"]["plusargs"], "period": [str(design["clocks"][0]["period_ns"])]}[key]
@@ -41,8 +41,10 @@ for depth in "$@"; do
     # BUILD
     sources=()
     for file in "${rtl[@]}"; do sources+=("$folder/$file"); done
-    sources+=("${models[@]}" "${bench[@]}")
-    if ! verilator --binary --timing -j 4 -Wno-fatal --top-module "$top" -I"$folder/rtl" \
+    sources+=("${models[@]}" tests/models/ICGx2_ASAP7_75t_L.v "${bench[@]}")
+    # The bench's long test tasks take many minutes to optimise, so the model is compiled at -O0.
+    if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module "$top" -I"$folder/rtl" \
+            -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
             --Mdir "$folder/obj" -o bench "${sources[@]}" > "$folder/build.log" 2>&1; then
         echo "depth $depth: bench build failed, see $folder/build.log"
         failed+=("$depth")
