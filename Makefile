@@ -6,6 +6,7 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 STAMP := flow/lib/stamp.sh
+SIGNOFF_ARGS ?=
 RTL := $(sort $(wildcard rtl/*.v rtl/*.vh))
 SYNTH_SCRIPTS := flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/dont_use.txt
 
@@ -45,31 +46,34 @@ model-test:
 # SIGN-OFF CHECKS
 # Every run writes to a folder of its own, since signoff empties its folder first.
 bench-enc_port:
-	signoff run signoff/enc_port.toml --only lock,design,bench --out build/signoff/enc_port.bench
+	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --only lock,design,bench --out build/signoff/enc_port.bench
 
 bench-belchen_enc:
-	signoff run signoff/belchen_enc.toml --only lock,design,bench --out build/signoff/belchen_enc.bench
+	signoff run signoff/belchen_enc.toml $(SIGNOFF_ARGS) --only lock,design,bench --out build/signoff/belchen_enc.bench
 
 bench: bench-enc_port bench-belchen_enc
 
 early-enc_port:
-	signoff run signoff/enc_port.toml --early build/enc_port/3_1_gpl.odb --out build/signoff/enc_port.early
+	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --early build/enc_port/3_1_gpl.odb --out build/signoff/enc_port.early
 
 early-belchen_enc: synth-belchen_enc
-	signoff run signoff/belchen_enc.toml --early build/belchen_enc/1_synth.v --out build/signoff/belchen_enc.early
+	signoff run signoff/belchen_enc.toml $(SIGNOFF_ARGS) --early build/belchen_enc/1_synth.v --out build/signoff/belchen_enc.early
 
 early: early-enc_port early-belchen_enc
 
 .PHONY: bench-enc_port bench-belchen_enc early-enc_port early-belchen_enc
 
 # CONTINUOUS INTEGRATION
+# Cheap steps come first. Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := model-test bench-enc_port bench-belchen_enc early-belchen_enc place-gpl-enc_port check-floorplan early-enc_port
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) bench
-	$(MAKE) early-belchen_enc
-	$(MAKE) place-gpl-enc_port
-	$(MAKE) check-floorplan
-	$(MAKE) early-enc_port
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # FULL SIGN-OFF
 # The stage files append their final targets to SIGNOFF_BUILD.
@@ -81,8 +85,8 @@ SIGNOFF_CHECKS += scan-check xcheck depths
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/enc_port.toml --out build/signoff/enc_port || status=1; \
-	signoff run signoff/belchen_enc.toml --out build/signoff/belchen_enc || status=1; \
+	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --out build/signoff/enc_port || status=1; \
+	signoff run signoff/belchen_enc.toml $(SIGNOFF_ARGS) --out build/signoff/belchen_enc || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
