@@ -53,7 +53,7 @@ bench-belchen_enc:
 
 bench: bench-enc_port bench-belchen_enc
 
-early-enc_port:
+early-enc_port: place-gpl-enc_port
 	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --early build/enc_port/3_1_gpl.odb --out build/signoff/enc_port.early
 
 early-belchen_enc: synth-belchen_enc
