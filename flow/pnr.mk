@@ -43,9 +43,14 @@ check-floorplan: build/enc_port/3_place.odb
 check-floorplan-belchen_enc: build/belchen_enc/3_1_gpl.odb
 	LEVEL=belchen_enc openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Abstract and timing views of the placed partition, one session a corner.
-build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/lib/views.tcl
-	$(call openroad_stage,flow/lib/views.tcl,build/enc_port/views/views.log)
+# Abstract and timing views of the placed partition, one session a corner, so
+# that no view gets another corner's delays.
+build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/enc_port/abstract.tcl
+	mkdir -p build/enc_port/views
+	for corner in FF TT SS; do \
+	    CORNER=$$corner openroad -no_init -exit flow/enc_port/abstract.tcl > build/enc_port/views/abstract_$$corner.log 2>&1 \
+	        || { tail -n 40 build/enc_port/views/abstract_$$corner.log; exit 1; }; \
+	done
 
 abstract-enc_port: build/enc_port/views/enc_port.lef
 

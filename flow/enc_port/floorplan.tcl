@@ -110,7 +110,7 @@ foreach inst [block_macros] {
 # core's north and south edges, which are too low for useful cells.
 set row_halo [expr {max($keepout, $end_gap + $::kit_row_height)}]
 tapcell -distance 25 -tapcell_master $::kit_tap -endcap_master $::kit_tap \
-    -halo_width_x $keepout -halo_width_y $row_halo
+    -halo_width_x $keepout -halo_width_y $row_halo -row_min_width 14
 
 # Rows under 14 um beside a macro get no taps, so no cell may sit there.
 set short_rows 0

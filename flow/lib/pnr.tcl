@@ -639,15 +639,73 @@ proc read_checked_sdc {file} {
     }
 }
 
+# Input ports that the SDC bounds only by set_max_delay, as asynchronous
+# resets are.
+proc asynchronous_ports {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set ports {}
+    foreach {line names} [regexp -all -inline -line {^\s*set_max_delay .*-from \[get_ports \{?([^\]\}]+)\}?\]} $text] {
+        lappend ports {*}$names
+    }
+    return $ports
+}
+
+# The port that drives a pin through buffers only, if any.
+proc driving_port {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return {}
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return {}
+}
+
 # Unconstrained endpoints, unclocked registers, loops and the rest that
-# check_setup finds all stop the flow.
-proc check_constrained {report} {
+# check_setup finds stop the flow. Only ports that a set_max_delay bounds
+# may lack an input delay, and only their synchroniser inputs may lack a
+# check, since the timer counts no bound from an unclocked input.
+proc check_constrained {report {sdc {}}} {
     tee -variable messages [list check_setup -verbose]
     set handle [open $report w]
     puts -nonewline $handle $messages
     close $handle
-    if {[string trim $messages] ne ""} {
-        fail "check_setup is not clean, see $report"
+    set allowed [expr {$sdc eq {} ? {} : [asynchronous_ports $sdc]}]
+    set section {}
+    set faults {}
+    foreach line [split $messages \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Warning: There (are|is) [0-9]+ (.*)\.$} $line -> verb section]} {
+            continue
+        }
+        set item [string trim $line]
+        if {[string match "*missing set_input_delay*" $section] && $item in $allowed} {
+            continue
+        }
+        if {[string match "*unconstrained endpoint*" $section] && [driving_port $item] in $allowed && [driving_port $item] ne {}} {
+            continue
+        }
+        lappend faults "$section: $item"
+    }
+    if {[llength $faults] > 0} {
+        fail "check_setup is not clean, see $report:\n[join [lrange $faults 0 20] \n]"
     }
 }
 

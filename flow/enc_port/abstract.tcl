@@ -1,0 +1,24 @@
+source flow/lib/pnr.tcl
+open_level enc_port
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_db $build_dir/3_place.odb
+read_level_liberty $corner
+read_checked_sdc $sdc_files(func)
+set_kit_rc
+estimate_parasitics -placement
+
+# TIMING VIEW
+# The top drives the ports itself, so the port drivers of the partition's
+# own SDC are taken out of the view: set_drive 0 replaces the driving cell,
+# which write_timing_model would otherwise add to every arc.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name enc_port_$corner -cell_name enc_port $view_dir/enc_port_$corner.lib
+
+# ABSTRACT
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/enc_port.lef
+}
