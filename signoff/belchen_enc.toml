@@ -1,9 +1,13 @@
 include = "signoff/belchen_enc.limits.toml"
 design = "design.json"
 
+# An earlier stage's database can stand in for the final one while the layout is built (-D odb=...).
+[vars]
+odb = "build/belchen_enc/6_final.odb"
+
 [files]
 synth = "build/belchen_enc/1_synth.v"
-odb = "build/belchen_enc/6_final.odb"
+odb = "$odb"
 gds = "build/belchen_enc/6_final.gds"
 
 [[mode]]

@@ -1,9 +1,13 @@
 include = "signoff/enc_port.limits.toml"
 design = "designs/enc_port.json"
 
+# An earlier stage's database can stand in for the final one while the layout is built (-D odb=...).
+[vars]
+odb = "build/enc_port/6_final.odb"
+
 [files]
 synth = "build/enc_port/1_synth.v"
-odb = "build/enc_port/6_final.odb"
+odb = "$odb"
 gds = "build/enc_port/6_final.gds"
 
 [[mode]]
