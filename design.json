@@ -32,7 +32,7 @@
     "files": ["tb/belchen_enc_tb.sv"],
     "inc": ["rtl"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=headers",

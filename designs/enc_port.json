@@ -31,7 +31,7 @@
     "inc": ["rtl"],
     "instance": "dut.u_port0",
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=headers",
