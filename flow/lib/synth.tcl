@@ -28,7 +28,8 @@ chformal -remove
 delete {t:$print}
 
 # GENERIC SYNTHESIS
-# The stock adder cells are slower than gates at SS, so arithmetic stays generic and ABC maps it with the rest.
+# The logic stays generic for the one ABC run against the SS Liberty, and carry chains become Kogge-Stone trees,
+# since the kit's adder cells are slower than plain gates at SS.
 synth -flatten -top $design -noabc -run :fine
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
