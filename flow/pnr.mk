@@ -45,7 +45,10 @@ check-floorplan-belchen_enc: build/belchen_enc/3_1_gpl.odb
 
 # Abstract and timing views of the placed partition, one session a corner, so
 # that no view gets another corner's delays.
-build/enc_port/views/enc_port.lef: build/enc_port/3_place.odb flow/enc_port/abstract.tcl
+build/enc_port/views.stamp: build/enc_port/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/enc_port/abstract.tcl flow/enc_port/setup.tcl constraints/enc_port.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+
+build/enc_port/views/enc_port.lef: build/enc_port/views.stamp
 	mkdir -p build/enc_port/views
 	for corner in FF TT SS; do \
 	    CORNER=$$corner openroad -no_init -exit flow/enc_port/abstract.tcl > build/enc_port/views/abstract_$$corner.log 2>&1 \
@@ -67,8 +70,10 @@ build/belchen_enc/2_floorplan.stamp: build/belchen_enc/1_synth.v build/enc_port/
 build/belchen_enc/2_floorplan.odb: build/belchen_enc/2_floorplan.stamp
 	$(call openroad_stage,flow/belchen_enc/floorplan.tcl,build/belchen_enc/2_floorplan.log)
 
+PARTITION_VIEWS := $(foreach corner,SS TT FF,build/enc_port/views/enc_port_$(corner).lib)
+
 build/belchen_enc/3_1_gpl.stamp: build/belchen_enc/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/belchen_enc/place.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/place.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/3_1_gpl.odb: build/belchen_enc/3_1_gpl.stamp
 	$(call openroad_stage,flow/belchen_enc/place.tcl,build/belchen_enc/3_1_gpl.log)
