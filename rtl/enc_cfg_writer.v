@@ -111,7 +111,17 @@ module enc_cfg_writer (
 
     // MULTICYCLE RULE
     // The broadcast changes only while no port is strobed or writing, and is three cycles old at every strobe.
-    always @(posedge clk) if (broadcast_load) assert ((cfg_wr_en == 8'd0) && all_free);
-    always @(posedge clk) if (cfg_wr_en != 8'd0) assert (load_history == 3'd0);
+    // Checked only once a reset has acted, since simulation may start from any state. The flag feeds the
+    // assertions alone, so synthesis removes it with them.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) if (checks_armed && rst_n && broadcast_load) assert ((cfg_wr_en == 8'd0) && all_free);
+    always @(posedge clk) if (checks_armed && rst_n && (cfg_wr_en != 8'd0)) assert (load_history == 3'd0);
 
 endmodule
