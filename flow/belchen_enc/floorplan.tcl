@@ -69,18 +69,17 @@ odb::dbTrackGrid_destroy [[level_block] findTrackGrid [[ord::get_db_tech] findLa
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_offset -y_pitch 0.064
 
 # TAPS
+# The channels between partitions leave rows under 14 um, which would get
+# no taps, so tapcell removes them (-row_min_width) and no cell can be
+# placed there.
 set keepout 1.0
 tapcell -distance 25 -tapcell_master $::kit_tap -endcap_master $::kit_tap \
     -halo_width_x $keepout -halo_width_y $keepout -row_min_width 14
-set short_rows 0
 foreach row [[level_block] getRows] {
-    set box [$row getBBox]
-    if {[um [$box dx]] < 14.0} {
-        create_blockage -region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-        incr short_rows
+    if {[um [[$row getBBox] dx]] < 14.0} {
+        fail "row [$row getName] is under 14 um long"
     }
 }
-puts "blocked $short_rows rows under 14 um"
 
 # POWER GRID
 # Rails and M5/M6 straps serve the strips. M7 straps run over the whole top

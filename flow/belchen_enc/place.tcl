@@ -26,6 +26,7 @@ if {[count_unconnected_supply] > 0} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
 report_timing_summary $report_dir/3_1_gpl_timing.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/3_1_gpl_paths.txt
 report_cells $report_dir/3_1_gpl_cells.txt

@@ -62,7 +62,7 @@ set columns {
 set core [[level_block] getCoreArea]
 set m4_pitch [dbu 0.048]
 foreach {side orientation members} $columns {
-    set column_height [expr {($macro_gap) * ([llength $members] / 2 - 1)}]
+    set column_height [expr {$macro_gap * ([llength $members] / 2 - 1)}]
     foreach {master pattern} $members {
         set column_height [expr {$column_height + [um [[[find_macro $master $pattern] getMaster] getHeight]]}]
     }
@@ -106,22 +106,18 @@ foreach inst [block_macros] {
 }
 
 # TAPS
-# The vertical halo also covers the strips between the columns and the
-# core's north and south edges, which are too low for useful cells.
+# Rows under 14 um beside a macro would get no taps, so tapcell removes
+# them (-row_min_width) and no cell can be placed there. The vertical halo
+# also takes the strips between the columns and the core's north and south
+# edges, which are too low for useful cells.
 set row_halo [expr {max($keepout, $end_gap + $::kit_row_height)}]
 tapcell -distance 25 -tapcell_master $::kit_tap -endcap_master $::kit_tap \
     -halo_width_x $keepout -halo_width_y $row_halo -row_min_width 14
-
-# Rows under 14 um beside a macro get no taps, so no cell may sit there.
-set short_rows 0
 foreach row [[level_block] getRows] {
-    set box [$row getBBox]
-    if {[um [$box dx]] < 14.0} {
-        create_blockage -region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-        incr short_rows
+    if {[um [[$row getBBox] dx]] < 14.0} {
+        fail "row [$row getName] is under 14 um long"
     }
 }
-puts "blocked $short_rows rows under 14 um"
 
 # POWER GRID
 # M1 and M2 rails, M5 and M6 straps with the partition's supply pins on M6.

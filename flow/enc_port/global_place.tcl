@@ -23,6 +23,7 @@ if {[count_unconnected_supply] > 0} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
 report_timing_summary $report_dir/3_1_gpl_timing.txt
 report_cells $report_dir/3_1_gpl_cells.txt
 write_db $build_dir/3_1_gpl.odb

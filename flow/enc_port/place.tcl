@@ -33,6 +33,7 @@ global_connect
 check_supplies
 
 # REPORTS
+estimate_parasitics -placement
 report_timing_summary $report_dir/3_place_timing.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/3_place_paths.txt
 report_cells $report_dir/3_place_cells.txt

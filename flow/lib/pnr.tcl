@@ -710,7 +710,6 @@ proc check_constrained {report {sdc {}}} {
 }
 
 proc report_timing_summary {file} {
-    estimate_parasitics -placement
     set wns [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
     set line [format "setup worst slack %.1f ps, TNS %.1f ps, period %s ps" [expr {$wns * 1e12}] [expr {$tns * 1e12}] $::clock_period]
