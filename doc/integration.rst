@@ -1,0 +1,77 @@
+=================
+Integration notes
+=================
+
+Belchen-ENC is delivered as the top block ``belchen_enc`` with its eight ``enc_port`` partitions already placed inside it.
+The chip sees only the top's ports, listed in the interface description (doc/interface.rst).
+
+Views
+=====
+
+``make`` builds every view from the checkout.
+The views of a level are written from its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - GDS
+     - ``build/enc_port/6_final.gds``
+     - ``build/belchen_enc/6_final.gds``
+   * - LEF abstract
+     - ``build/enc_port/views/enc_port.lef``
+     - ``build/belchen_enc/views/belchen_enc.lef``
+   * - Liberty at SS, TT and FF
+     - ``build/enc_port/views/enc_port_{SS,TT,FF}.lib``
+     - ``build/belchen_enc/views/belchen_enc_{SS,TT,FF}.lib``
+   * - netlist, SPEF, SDC
+     - ``build/enc_port/views/``
+     - ``build/belchen_enc/views/``
+
+Each Liberty view is written in an OpenROAD session of its own with one corner loaded, from an SDC without driving cells, because a session with several corners gives the fast view the slow clock-to-output and a driving cell adds its delay to every arc.
+The SRAMs have a typical view only, so every timing figure of a view is an estimate.
+
+Partition pin order
+===================
+
+The partition's pins keep this order, west to east, in bit order (bit 0 first) within each bus.
+Pins on the north and south edges alternate between M3 and M5 so that bit order is kept around the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``cfg_wr_en``, ``cfg_wr_target``, ``cfg_wr_index``, ``cfg_free``, ``cfg_wr_data[127:0]``, ``in_data[127:0]``, ``in_valid``, ``in_start``, ``in_end``, ``in_empty``, ``in_len``, ``clk`` (centre), ``in_tunnel``, ``in_optset``, ``in_ready``, ``in_open``, ``in_data[255:128]``, ``cfg_wr_data[255:128]``
+   * - south
+     - ``out_valid``, ``out_start``, ``out_end``, ``out_empty``, ``out_len``, ``out_tunnel``, ``out_optset``, ``out_data[255:0]``, ``out_ready``
+   * - west
+     - ``scan_in[7:0]`` on M4 and M6, between the template macros
+   * - east
+     - ``scan_out[7:0]`` on M4 and M6, between the template macros
+
+The placed coordinates of every pin are written by the floorplan stage to ``build/enc_port/reports/pin_order.txt``.
+
+Clocks and resets
+=================
+
+- ``clk`` enters the top at the centre of its north edge and ``ring_clk`` on the west edge. Both clock pins carry the 100 MHz scan clock in shift mode.
+- The top balances the partitions' clock pins against its own port registers with the insertion delay of the partition's timing view.
+- ``rst_n`` and ``ring_rst_n`` may be driven asynchronously, must be held for at least 32 ``clk`` and 8 ``ring_clk`` cycles, and need running clocks. ``test_mode`` passes both straight to the logic.
+
+Test
+====
+
+- Nine chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 run through the top's ``clk`` flip-flops of segment k and then through chain k of partitions 0 to 7. Chain 8 holds the ``ring_clk`` flip-flops.
+- The kit's scan flip-flops have an inverted output only, so the polarity of each chain follows from its netlist (``make scan-check`` traces and flushes every chain).
+- ``scan_en`` and ``test_mode`` are 1 in shift mode and 0 in functional mode. ``test_mode`` also keeps the SRAMs disabled.
+
+Power
+=====
+
+- One supply pair, VDD and VSS. The partition's supply pins are its M6 straps; the top joins them from M7 and carries power on M8 and M9, fed from bump landing points on M9.
+- The static IR limit of 3% is shared as 1% in the partition and 2% in the top.
+- Macro power is 2.0 mW for each 256x128 macro and 1.2 mW for each 64x256 macro, 10.4 mW per partition.
