@@ -30,3 +30,25 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 23,350 (depth 9), 38,778
      - 
+   * - P1 (enc_port_place.rst)
+     - 552dcfd
+     - enc_port
+     - placement
+     - +57.6
+     - 0
+     - 
+     - 0 (trial global route)
+     - 
+     - 25,510
+     - 3,982
+   * - T1 (enc_port_place.rst)
+     - 552dcfd
+     - belchen_enc
+     - global placement
+     - -650
+     - -59,600
+     - 
+     - 
+     - 
+     - 41,607
+     - 7,554
