@@ -616,6 +616,7 @@ module belchen_enc_tb;
   longint first_in [PORTS];
   longint last_out [PORTS];
   int probe_b_checked;
+  int open_frames;                               // frames whose lookup met a table write
 
   // OUT_READY PATTERNS
   int or_mode [PORTS];                           // 0 high, 1 random, 2 bursts
@@ -681,8 +682,9 @@ module belchen_enc_tb;
     logic [1023:0] h;
     int hl;
     logic [511:0] first;
-    bit missing, same;
+    bit missing, same, unwritten;
     logic [15:0] fold;
+    unwritten = 1'b0;
     parts[0] = part_of(0, r_tunnel[r]);
     parts[1] = part_of(1, r_tunnel[r]);
     parts[2] = part_of(2, r_optset[r]);
@@ -728,6 +730,8 @@ module belchen_enc_tb;
           endcase
         end
       end
+      if (vers[0][0] < 0 || vers[1][0] < 0 || (t[8*63] && (vers[4][0] < 0 || (w != 0 && vers[2][0] < 0) || (w > 8 && vers[3][0] < 0))))
+        unwritten = 1'b1;
       build_header(t, o, w, r_len[r], fold, h, hl);
       same = 1'b0;
       for (int k = 0; k < o_ncand[p]; k++)
@@ -742,8 +746,11 @@ module belchen_enc_tb;
         o_ncand[p]++;
       end
     end
+    if (unwritten)
+      fail($sformatf("bench: port %0d frame in at %0d reads tunnel %0d and option set %0d, which were never written", p, r_tin[r], r_tunnel[r], r_optset[r]));
     o_mask[p] = '0;
     for (int k = 0; k < o_ncand[p]; k++) o_mask[p][k] = 1'b1;
+    if (o_ncand[p] > 1) open_frames++;
   endfunction
 
   // Expected byte q of candidate c of the frame now leaving port p.
@@ -774,7 +781,7 @@ module belchen_enc_tb;
     for (int q = 32*k; q < 32*k + 32 && q < ol; q++) begin
       e = expected_byte(p, c, q, missing);
       if (data[8*(q - 32*k) +: 8] !== e)
-        return $sformatf("outer byte %0d (%s) expected %02x seen %02x", q, (q < hl) ? "header" : "inner", e, data[8*(q - 32*k) +: 8]);
+        return $sformatf("outer byte %0d (%0s) expected %02x seen %02x", q, (q < hl) ? "header" : "inner", e, data[8*(q - 32*k) +: 8]);
     end
     if (missing) return "output beat needs inner bytes not yet received";
     return "";
@@ -1599,8 +1606,8 @@ module belchen_enc_tb;
       if (frames_checked[p] == 0 && every_port) fail($sformatf("port %0d: no frame checked", p));
     end
     if (pend_on) commit_finish();
-    $display("%0d frames checked, %0d dropped as specified, %0d commits, %0d cycles, largest latency %0d",
-             total, frames_dropped.sum(), commits_done, clk_cycle, max_latency);
+    $display("%0d frames checked (%0d of them looked up during a table write), %0d dropped as specified, %0d commits, %0d cycles, largest latency %0d",
+             total, open_frames, frames_dropped.sum(), commits_done, clk_cycle, max_latency);
     finishing = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -1708,7 +1715,7 @@ module belchen_enc_tb;
     void'(send(1, 8, 16265, 2, 5));
     void'(send(2, 12, 16265, 7, 0));
     void'(send(3, 14, 9000, 1, 0));
-    for (int f = 0; f < 8; f++) void'(send(f, f, 1518, f + 1, 12 + f));
+    for (int f = 0; f < 8; f++) void'(send(f, f, 1518, f + 1, (12 + f) % 19));
     // high template indices
     for (p = 0; p < port_count; p++) begin
       void'(send(p, p, 200, 255, 18));
@@ -2148,7 +2155,7 @@ module belchen_enc_tb;
     // tables kept, refused commit not carried out, next commit works
     for (int p = 0; p < port_count; p++) begin
       void'(send(p, p, 90, 5, 0));
-      void'(send(p, p + 1, 90, 6, 0));
+      void'(send(p, p + 1, 90, 6, 1));
     end
     wait_quiet(2000);
     commit(8'hff, 0, 5, v2);
@@ -2489,6 +2496,7 @@ module belchen_enc_tb;
     latency = 12;
     max_latency = 0;
     probe_b_checked = 0;
+    open_frames = 0;
     d_next = 0;
     r_next_free = 0;
     commits_done = 0;
