@@ -107,36 +107,36 @@ module enc_stream_slice #(
         if (INPUT_SIDE != 0) begin : g_input_side
             reg  [1:0] release_count;  // in_ready first rises three edges after reset, when the partition is out of it
             reg  ready_q;
-            reg  closed;        // window rule: end beat taken, waiting for in_open
-            reg  in_frame;      // start beat taken in this window
-            wire frame_end;
+            reg  closed;          // end beat taken, in_ready held low
+            reg  window_pending;  // start beat taken, its in_open not seen yet
+            wire end_taken;
+            wire pending_next;
             wire closed_next;
 
             // The reset term closes in_ready in the first cycle of a core reset, one edge before any register could.
             assign in_ready = ready_q & rst_n;
             assign in_beat = in_valid & in_ready;
+            assign end_taken = in_beat & in_end;
 
-            // An end beat outside any frame does not close the input, because no in_open would follow it.
-            assign frame_end = in_beat & in_end & (in_frame | in_start);
+            // in_open is high only while the partition holds the window's third-last slot, so a start beat
+            // taken with it lies in the window's last slot and is a body beat.
+            assign pending_next = ~window_open & (window_pending | (in_beat & in_start));
 
-            // in_open wins over an end beat in the window's last slot, since the next slot opens the next window.
-            assign closed_next = ~window_open & (closed | frame_end);
+            // Every end beat closes the input for the next cycle. It stays closed while a window waits for
+            // its in_open, and an end beat outside any window reopens it after that cycle, so nothing hangs.
+            assign closed_next = end_taken | (closed & pending_next);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     release_count <= 2'd0;
                     ready_q <= 1'b0;
                     closed <= 1'b0;
-                    in_frame <= 1'b0;
+                    window_pending <= 1'b0;
                 end else begin
                     release_count <= {release_count[0], 1'b1};
                     ready_q <= release_count[1] & out_ready & ~closed_next;
                     closed <= closed_next;
-                    if (window_open | frame_end) begin
-                        in_frame <= 1'b0;
-                    end else if (in_beat & in_start) begin
-                        in_frame <= 1'b1;
-                    end
+                    window_pending <= pending_next;
                 end
             end
         end else begin : g_output_side
