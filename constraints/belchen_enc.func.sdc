@@ -50,7 +50,7 @@ set_output_delay {*}$ring -max 2500 $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
 # Scan ports
-# The chains carry no data in func. Half a period outside keeps their paths timed without binding the layout.
+# The chains shift only in shift mode, where these ports are timed against the scan clock.
 set inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 470 $inputs
@@ -61,12 +61,15 @@ set_input_delay {*}$ring -max 2500 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+# In func each scan output shows the last flip-flop of its chain, which carries no functional data and is sampled by no one, so its setup check is dropped. Chains 0 to 7 leave partition 7 at the east end, 1 mm from these pins. Hold stays, so the ports keep a check.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# RESETS
-# Both reset pins are asynchronous and reach only their two-flop synchronisers, so their delay is bounded by one clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The synchronisers capture the reset pins asynchronously, so they have no hold check.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Resets
+# Each reset pin gets the budget of its own clock's interface, so that the wire to its synchronisers is held like any other input. Its path into the other clock's synchroniser is a crossing, bounded below.
+set_input_delay {*}$core -max 470 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 2500 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # Requests from the ring node enter enc_sync first stages, and the hold register is qualified data that stays stable until the acknowledge, so ring_clk to clk is bounded by one clk period.
@@ -77,6 +80,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The capture from clk to ring_clk is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The counter snapshot words are held from the snapshot done toggle until the next request, and the ring node samples the word one ring cycle after it sets count_select. The read bus crosses the die and gets that ring period less 500 ps, which stands for the clk insertion at the snapshot registers that -ignore_clock_latency leaves out.
+set_max_delay 4500 -ignore_clock_latency -from [get_cells {u_counters*.g_counter*.snapshot_*}] -to [get_pins {u_ring_node.response_n*/D}]
 
 # PARTITION CONFIGURATION PORTS
 # The broadcast is stable from three cycles before the write strobe until cfg_free rises, as the assertion in enc_cfg_writer checks, so it has three cycles to reach every partition.

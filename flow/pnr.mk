@@ -11,7 +11,7 @@ define openroad_stage
 endef
 
 .PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan check-floorplan-belchen_enc abstract-enc_port picture-enc_port
-.PHONY: floorplan-belchen_enc place-belchen_enc
+.PHONY: floorplan-belchen_enc place-gpl-belchen_enc place-belchen_enc
 
 # PARTITION
 build/enc_port/2_floorplan.stamp: build/enc_port/1_synth.v FORCE
@@ -73,12 +73,24 @@ build/belchen_enc/2_floorplan.odb: build/belchen_enc/2_floorplan.stamp
 PARTITION_VIEWS := $(foreach corner,SS TT FF,build/enc_port/views/enc_port_$(corner).lib)
 
 build/belchen_enc/3_1_gpl.stamp: build/belchen_enc/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/place.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/global_place.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/3_1_gpl.odb: build/belchen_enc/3_1_gpl.stamp
-	$(call openroad_stage,flow/belchen_enc/place.tcl,build/belchen_enc/3_1_gpl.log)
+	$(call openroad_stage,flow/belchen_enc/global_place.tcl,build/belchen_enc/3_1_gpl.log)
+
+# Stages from detailed placement on load both corners and run on TOP_NUM_THREADS.
+TOP_NUM_THREADS ?= 3
+TOP_LIB := flow/belchen_enc/session.tcl flow/lib/back_end.tcl flow/belchen_enc/setup.tcl constraints/belchen_enc.func.sdc $(PNR_LIB)
+top_stage = mkdir -p build/belchen_enc && NUM_THREADS=$(TOP_NUM_THREADS) $(1) openroad -no_init -exit $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+
+build/belchen_enc/3_place.stamp: build/belchen_enc/3_1_gpl.odb FORCE
+	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/place.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/3_place.odb: build/belchen_enc/3_place.stamp
+	$(call top_stage,,flow/belchen_enc/place.tcl,build/belchen_enc/3_place.log)
 
 floorplan-belchen_enc: build/belchen_enc/2_floorplan.odb
-place-belchen_enc: build/belchen_enc/3_1_gpl.odb
+place-gpl-belchen_enc: build/belchen_enc/3_1_gpl.odb
+place-belchen_enc: build/belchen_enc/3_place.odb
 
 SIGNOFF_BUILD += place-enc_port place-belchen_enc

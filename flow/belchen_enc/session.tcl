@@ -1,0 +1,68 @@
+source flow/lib/back_end.tcl
+
+# STAGE SESSION
+# Every stage from placement on opens the database of the stage before it
+# with the slow and fast corners loaded. START_DB names another start for
+# trial runs.
+proc open_top_stage {input} {
+    open_level belchen_enc
+    set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$::build_dir/$input"}]
+    if {![file exists $start]} {
+        fail "stage input $start not found"
+    }
+    puts "stage input $start"
+    read_db $start
+    read_corners {SS FF}
+    set_kit_rc
+    set_top_layer_rc
+    apply_dont_use
+}
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). These are the extraction rules' values.
+proc set_top_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# SLVT
+# Repair runs on LVT first and takes SLVT only for what is left, so that
+# SLVT stays on the paths that need it.
+proc slvt_cells {} {
+    return [get_lib_cells -quiet */*_ASAP7_75t_SL]
+}
+
+proc without_slvt {} {
+    set_dont_use [slvt_cells]
+}
+
+proc with_slvt {} {
+    unset_dont_use [slvt_cells]
+    apply_dont_use
+}
+
+proc slvt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [[level_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [expr {100.0 * $slvt / max(1, $total)}]
+}
+
+proc check_placed {} {
+    tee -variable placement_report [list check_placement -verbose]
+    if {[regexp {\[ERROR} $placement_report]} {
+        fail "check_placement failed"
+    }
+    if {[check_macros] > 0} {
+        fail "illegal partition placement"
+    }
+}
