@@ -65,10 +65,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Resets
-# Each reset pin gets the budget of its own clock's interface, so that the wire to its synchronisers is held like any other input. Its path into the other clock's synchroniser is a crossing, bounded below.
+# Each reset pin gets half a clk period outside against its own clock, so that the wire to its synchronisers is held like any other input and its path into the other clock's synchroniser fits the one-period crossing bound below.
 set_input_delay {*}$core -max 470 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 2500 [get_ports ring_rst_n]
+set_input_delay {*}$ring -max 470 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS

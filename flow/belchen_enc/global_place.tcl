@@ -3,6 +3,16 @@ open_level belchen_enc
 
 read_db $build_dir/2_floorplan.odb
 read_level_liberty SS
+
+# SCAN SWAP
+# The swap replaces the flops' instances, which would drop every exception
+# that names them, so the SDC is read after it.
+scan_swap scan_en
+global_connect
+if {[count_unconnected_supply] > 0} {
+    fail "[count_unconnected_supply] supply pins are not connected after the scan swap"
+}
+
 read_checked_sdc $sdc_files(func)
 set_kit_rc
 # The top's straps on M8 and M9 have no resistance in the platform.
@@ -16,13 +26,6 @@ if {[check_macros] > 0} {
     fail "illegal partition placement"
 }
 check_supplies
-
-# SCAN SWAP
-scan_swap scan_en
-global_connect
-if {[count_unconnected_supply] > 0} {
-    fail "[count_unconnected_supply] supply pins are not connected after the scan swap"
-}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60
