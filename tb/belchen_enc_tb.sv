@@ -577,6 +577,7 @@ module belchen_enc_tb;
   // out_ready history: low cycles before each cycle
   longint low_total [PORTS];
   longint low_hist [PORTS][HS];
+  logic ready_hist [PORTS][HS];
 
   function automatic longint lows_before(input int p, input longint c);
     if (c < 0) return 0;
@@ -617,6 +618,7 @@ module belchen_enc_tb;
   longint last_out [PORTS];
   int probe_b_checked;
   int open_frames;                               // frames whose lookup met a table write
+  int windows_checked;
 
   // OUT_READY PATTERNS
   int or_mode [PORTS];                           // 0 high, 1 random, 2 bursts
@@ -810,6 +812,23 @@ module belchen_enc_tb;
     end
   endfunction
 
+  // in_ready over a frame's window without back-pressure: open up to its end beat, closed until the window ends, open again.
+  function automatic void window_check(input int p, input int r, input longint n);
+    longint t, te, last;
+    t = r_tin[r];
+    te = r_tend[r];
+    last = t + r_window[r];
+    if (te > last - 2 || last > n || lows_between(p, t - 10, last) != 0) return;
+    windows_checked++;
+    for (longint c = t; c <= last; c++) begin
+      if (ready_hist[p][c % HS] != (c <= te || c == last)) begin
+        fail($sformatf("port %0d: in_ready %0d in cycle %0d of the window of the frame taken at %0d (end beat at %0d, S %0d)",
+                       p, ready_hist[p][c % HS], c - t, t, te - t, r_window[r]));
+        break;
+      end
+    end
+  endfunction
+
   function automatic void frame_left(input int p, input longint n);
     int r, c, hl, m;
     r = o_rec[p];
@@ -827,6 +846,7 @@ module belchen_enc_tb;
     last_out[p] = n;
     spacing_check(r);
     spacing_check(r_prev[r]);
+    window_check(p, r, n);
   endfunction
 
   function automatic void out_begin(input int p, input int r, input longint n);
@@ -1163,6 +1183,7 @@ module belchen_enc_tb;
     end
 
     for (p = 0; p < port_count; p++) begin
+      ready_hist[p][n % HS] = in_ready[p];
       low_hist[p][n % HS] = low_total[p];
       if (!out_ready[p]) low_total[p]++;
     end
@@ -1606,8 +1627,9 @@ module belchen_enc_tb;
       if (frames_checked[p] == 0 && every_port) fail($sformatf("port %0d: no frame checked", p));
     end
     if (pend_on) commit_finish();
-    $display("%0d frames checked (%0d of them looked up during a table write), %0d dropped as specified, %0d commits, %0d cycles, largest latency %0d",
-             total, open_frames, frames_dropped.sum(), commits_done, clk_cycle, max_latency);
+    $display("%0d frames checked (%0d looked up during a table write, %0d with in_ready checked over the window), %0d dropped as specified",
+             total, open_frames, windows_checked, frames_dropped.sum());
+    $display("%0d commits, %0d cycles, largest latency %0d", commits_done, clk_cycle, max_latency);
     finishing = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -2497,6 +2519,7 @@ module belchen_enc_tb;
     max_latency = 0;
     probe_b_checked = 0;
     open_frames = 0;
+    windows_checked = 0;
     d_next = 0;
     r_next_free = 0;
     commits_done = 0;
