@@ -3,16 +3,6 @@ open_level belchen_enc
 
 read_db $build_dir/2_floorplan.odb
 read_level_liberty SS
-
-# SCAN SWAP
-# The swap replaces the flops' instances, which would drop every exception
-# that names them, so the SDC is read after it.
-scan_swap scan_en
-global_connect
-if {[count_unconnected_supply] > 0} {
-    fail "[count_unconnected_supply] supply pins are not connected after the scan swap"
-}
-
 read_checked_sdc $sdc_files(func)
 set_kit_rc
 # The top's straps on M8 and M9 have no resistance in the platform.
@@ -20,6 +10,16 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 apply_dont_use
 check_constrained $report_dir/3_1_check_setup.txt $sdc_files(func)
+
+# SCAN SWAP
+# The swap replaces the flops' instances, which drops every exception that
+# names them, so the SDC is read again after it.
+scan_swap scan_en
+global_connect
+if {[count_unconnected_supply] > 0} {
+    fail "[count_unconnected_supply] supply pins are not connected after the scan swap"
+}
+read_checked_sdc $sdc_files(func)
 
 # CHECKS
 if {[check_macros] > 0} {

@@ -1,0 +1,98 @@
+source flow/belchen_enc/session.tcl
+
+# Global routing writes 5_1_grt and stops there, so that congestion and the
+# worst paths are read before detailed routing starts from it.
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+
+# LAYERS
+# Signals on M2-M7 and the trees on M4-M7. M7 runs vertical only, across
+# the partitions, whose own wiring ends at M6. M8 and M9 carry power.
+proc route_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+proc congestion_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set handle [open $file]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $markers
+}
+
+if {$step eq "global"} {
+    open_top_stage 4_cts.odb
+    read_built_sdc
+    free_scan_enable
+    route_layers
+
+    # GLOBAL ROUTE
+    pin_access
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt_initial
+
+    # REPAIR
+    # Only the nets that repair touched are routed again.
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+
+    check_placed
+    global_connect
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt
+    puts [format "SLVT %.1f%% of cells" [slvt_share]]
+    report_cells $report_dir/5_1_grt_cells.txt
+    puts "congestion markers [congestion_markers $report_dir/5_1_grt_congestion_repair.rpt]"
+    write_stage 5_1_grt
+    exit
+}
+
+# DETAILED ROUTE
+open_top_stage 5_1_grt.odb
+read_built_sdc
+route_layers
+if {![grt::have_routes]} {
+    fail "5_1_grt.odb holds no global routes"
+}
+
+set route_args [list -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
+    -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1]
+
+# A pin without an access point can stop the router (DRT-1231) on nets
+# that nothing touched. Their wires are destroyed and the router runs once
+# more.
+if {[catch {detailed_route {*}$route_args} message]} {
+    if {![regexp {DRT-1231} $message]} {
+        fail "detailed_route: $message"
+    }
+    puts "detailed_route stopped: $message"
+    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+        set net [[level_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
+}
+
+# ANTENNAS
+# The kit's technology LEF holds no antenna rules, so the check must find
+# nothing.
+set antenna_violations [check_antennas -report_file $report_dir/5_route_antennas.txt]
+if {$antenna_violations > 0} {
+    fail "$antenna_violations antenna violations"
+}
+
+report_cells $report_dir/5_route_cells.txt
+write_stage 5_route
+
+# The database goes out first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route

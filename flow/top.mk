@@ -1,0 +1,43 @@
+# TOP CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database of the stage before it and runs again
+# when the content of that database or of its scripts changes. The rules
+# for placement and the helpers they share (top_stage, TOP_LIB) stand in
+# flow/pnr.mk.
+.PHONY: cts-belchen_enc grt-belchen_enc route-belchen_enc final-belchen_enc gds-belchen_enc back_end-belchen_enc
+
+build/belchen_enc/4_cts.stamp: build/belchen_enc/3_place.odb FORCE
+	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/clock.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/4_cts.odb: build/belchen_enc/4_cts.stamp
+	$(call top_stage,,flow/belchen_enc/clock.tcl,build/belchen_enc/4_cts.log)
+
+build/belchen_enc/5_1_grt.stamp: build/belchen_enc/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/belchen_enc/route.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/5_1_grt.odb: build/belchen_enc/5_1_grt.stamp
+	$(call top_stage,ROUTE_STEP=global,flow/belchen_enc/route.tcl,build/belchen_enc/5_1_grt.log)
+
+build/belchen_enc/5_route.stamp: build/belchen_enc/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< flow/belchen_enc/route.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/5_route.odb: build/belchen_enc/5_route.stamp
+	$(call top_stage,ROUTE_STEP=detail,flow/belchen_enc/route.tcl,build/belchen_enc/5_route.log)
+
+build/belchen_enc/6_final.stamp: build/belchen_enc/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/belchen_enc/finish.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/6_final.odb: build/belchen_enc/6_final.stamp
+	$(call top_stage,FINISH_STEP=final,flow/belchen_enc/finish.tcl,build/belchen_enc/6_final.log)
+
+# The stream merges the partition's own final GDS, so it fails until that exists.
+build/belchen_enc/6_final.gds: build/belchen_enc/6_final.odb build/enc_port/6_final.gds
+	$(call top_stage,FINISH_STEP=gds,flow/belchen_enc/finish.tcl,build/belchen_enc/6_final_gds.log)
+
+cts-belchen_enc: build/belchen_enc/4_cts.odb
+grt-belchen_enc: build/belchen_enc/5_1_grt.odb
+route-belchen_enc: build/belchen_enc/5_route.odb
+final-belchen_enc: build/belchen_enc/6_final.odb
+gds-belchen_enc: build/belchen_enc/6_final.gds
+back_end-belchen_enc: gds-belchen_enc
+
+SIGNOFF_BUILD += back_end-belchen_enc
