@@ -2377,18 +2377,20 @@ module belchen_enc_tb;
     all_auto(1'b1);
     wait_cycles(200);
 
-    // length of one crossing
+    // length of each crossing, from the request's message to the pending flag seen low
     w = rand256();
     commit(8'hff, 0, T_SWEEP, w);
-    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
-    t_send = rs_clk[(s - 1) % RQ];
+    t_send = rs_clk[(rq_tail - 1) % RQ];
     commit_finish();
-    t_done = commit_seen;
-    span_clk = t_done - t_send + 4;
-    span_ring = (span_clk * 941) / 5000 + 3;
+    span_clk = commit_seen - t_send;
+    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
+    ring_wait(s);
     wait_status_low(1, t_done);
-    $display("commit crossing seen done %0d clk cycles after it was sent; sweep %0d clk and %0d ring cycles",
-             commit_seen - t_send, span_clk, span_ring);
+    $display("commit seen done %0d and snapshot %0d clk cycles after the request", span_clk, t_done - rs_clk[s % RQ]);
+    if (seed % 2 == 0) span_clk = t_done - rs_clk[s % RQ];
+    span_clk = span_clk + 4;
+    span_ring = longint'(real'(span_clk) * period_ns / 5.0) + 3;
+    $display("resets swept over %0d clk and %0d ring cycles", span_clk, span_ring);
 
     iterations = 0;
     for (int kind = 0; kind < 3; kind++) begin
@@ -2415,14 +2417,11 @@ module belchen_enc_tb;
           while (cr_e0 < 0 || clk_cycle < cr_e0 + 5) @(posedge clk);
         after_reset(kind);
         probe_tables(400);
-        if (seed % 2 == 1) begin
-          w = rand256();
-          commit(8'hff, 0, T_SWEEP, w);
-          commit_finish();
-          probe_tables(400);
-        end else begin
-          snapshot_check($sformatf("after reset kind %0d offset %0d", kind, offset));
-        end
+        w = rand256();
+        commit(8'hff, 0, T_SWEEP, w);
+        commit_finish();
+        probe_tables(400);
+        if (seed % 2 == 0) snapshot_check($sformatf("after reset kind %0d offset %0d", kind, offset));
         iterations++;
       end
     end
