@@ -5,16 +5,16 @@ module belchen_enc_tb;
   localparam int PORTS = 8;
   localparam int NODE_ID = 1;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
-  localparam int MAXD = 16384;                   // frame descriptors, reused in turn
-  localparam int MAXR = 16384;                   // accepted frame records, reused in turn
-  localparam int DQ = 2048;                      // descriptor queue per port
-  localparam int OQ = 256;                       // expected output frames per port
-  localparam int SB = 2048;                      // received slots per port
-  localparam int HS = 8192;                      // per-cycle history depth
-  localparam int PARTS = 704;                    // table parts per port
-  localparam int RQ = 65536;                     // ring messages, reused in turn
-  localparam int VMAX = 1 << 21;                 // vector file words
-  localparam int NCAND = 32;
+  localparam int OFFERS = 16384;                        // frames offered by the bench, reused in turn
+  localparam int FRAMES = 16384;                        // frames taken by the design, reused in turn
+  localparam int OFFER_QUEUE = 2048;                    // offered frames queued per port
+  localparam int EXPECT_QUEUE = 256;                    // expected output frames per port
+  localparam int SLOTS = 2048;                          // received slots per port
+  localparam int HISTORY = 8192;                        // per-cycle history depth
+  localparam int PARTS = 704;                           // table parts per port
+  localparam int MESSAGES = 65536;                      // ring messages, reused in turn
+  localparam int VECTOR_WORDS = 1 << 21;                // vector file words
+  localparam int CANDIDATES = 32;
 
   // TOP PINS
   logic clk;
@@ -87,14 +87,14 @@ module belchen_enc_tb;
   int seed;
   int errors;
   int delay_depth;
-  int latency;                                   // L
+  int latency;                                          // L
   longint watchdog_cycles;
   logic started;
   logic finishing;
   logic every_port;
 
   // CLOCKS
-  longint clk_cycle;                             // cycle that began at the last clk edge
+  longint clk_cycle;                                    // cycle that began at the last clk edge
   longint ring_cycle;
 
   initial begin
@@ -126,16 +126,16 @@ module belchen_enc_tb;
   end
 
   // PSEUDO-RANDOM SOURCE
-  longint unsigned rng;
+  longint unsigned random_state;
 
   function automatic longint unsigned rand64();
-    rng = rng ^ (rng << 13);
-    rng = rng ^ (rng >> 7);
-    rng = rng ^ (rng << 17);
-    return rng;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
   endfunction
 
-  function automatic int urange(input int lo, input int hi);
+  function automatic int random_range(input int lo, input int hi);
     longint unsigned span;
     span = longint'(hi - lo + 1);
     return lo + int'(rand64() % span);
@@ -400,73 +400,69 @@ module belchen_enc_tb;
     return x[7:0];
   endfunction
 
-  // DESCRIPTORS
-  int d_next;
-  int d_port [MAXD];
-  int d_len [MAXD];
-  int d_tunnel [MAXD];
-  int d_optset [MAXD];
-  int d_nbeats [MAXD];                           // beats sent, the end flag on the last
-  int d_gap_beat [MAXD];                         // idle cycles before this beat
-  int d_gap_len [MAXD];
-  int d_start2 [MAXD];                           // a later beat that also carries the start flag
-  logic d_orphan [MAXD];                         // no start flag on the first beat
-  longint d_min [MAXD];                          // earliest cycle for the first beat
-  int d_idle [MAXD];                             // idle cycles before the first beat
-  int d_event [MAXD];                            // event to wait for, -1 for none
-  int d_probe [MAXD];                            // out_ready low this many cycles after the start beat
-  int d_vec [MAXD];                              // first frame word in the vector file, -1 for none
-  int d_vexp [MAXD];                             // expected out_len word in the vector file
-  longint d_tin [MAXD];
-  int unsigned d_uid [MAXD];
-  logic [511:0] d_head [MAXD];
-  longint d_offered [MAXD];
-  logic d_sent [MAXD];
-  logic d_aborted [MAXD];
+  // OFFERED FRAMES
+  int offer_next;
+  int offer_port [OFFERS];
+  int offer_len [OFFERS];
+  int offer_tunnel [OFFERS];
+  int offer_optset [OFFERS];
+  int offer_beats [OFFERS];                             // beats sent, the end flag on the last
+  int offer_gap_beat [OFFERS];                          // idle cycles before this beat
+  int offer_gap_cycles [OFFERS];
+  int offer_second_start [OFFERS];                      // a later beat that also carries the start flag
+  logic offer_orphan [OFFERS];                          // no start flag on the first beat
+  longint offer_earliest [OFFERS];                      // earliest cycle for the first beat
+  int offer_idle [OFFERS];                              // idle cycles before the first beat
+  int offer_probe [OFFERS];                             // out_ready low this many cycles after the start beat
+  int offer_vector [OFFERS];                            // first frame word in the vector file, -1 for none
+  int offer_expect [OFFERS];                            // expected out_len word in the vector file
+  longint offer_taken [OFFERS];
+  int unsigned offer_seed [OFFERS];
+  logic [511:0] offer_bytes [OFFERS];
+  longint offer_first [OFFERS];
+  logic offer_sent [OFFERS];
+  logic offer_aborted [OFFERS];
 
-  logic event_flag [64];
-
-  // descriptor queues
-  int dq [PORTS][DQ];
-  int dq_head [PORTS];
-  int dq_tail [PORTS];
+  // queues of offered frames
+  int offer_queue [PORTS][OFFER_QUEUE];
+  int offer_head_index [PORTS];
+  int offer_tail_index [PORTS];
 
   function automatic int new_frame(input int p, input int len, input int tunnel, input int optset, input logic [511:0] head);
     int d;
-    d = d_next;
-    d_next = (d_next + 1) % MAXD;
-    d_port[d] = p;
-    d_len[d] = len;
-    d_tunnel[d] = tunnel;
-    d_optset[d] = optset;
-    d_nbeats[d] = (len <= 32) ? 1 : (len + 31) / 32;
-    d_gap_beat[d] = -1;
-    d_gap_len[d] = 0;
-    d_start2[d] = -1;
-    d_orphan[d] = 1'b0;
-    d_min[d] = 0;
-    d_idle[d] = 0;
-    d_event[d] = -1;
-    d_probe[d] = -1;
-    d_vec[d] = -1;
-    d_vexp[d] = -1;
-    d_uid[d] = 32'(rand64());
-    d_head[d] = head;
-    d_offered[d] = -1;
-    d_sent[d] = 1'b0;
-    d_aborted[d] = 1'b0;
+    d = offer_next;
+    offer_next = (offer_next + 1) % OFFERS;
+    offer_port[d] = p;
+    offer_len[d] = len;
+    offer_tunnel[d] = tunnel;
+    offer_optset[d] = optset;
+    offer_beats[d] = (len <= 32) ? 1 : (len + 31) / 32;
+    offer_gap_beat[d] = -1;
+    offer_gap_cycles[d] = 0;
+    offer_second_start[d] = -1;
+    offer_orphan[d] = 1'b0;
+    offer_earliest[d] = 0;
+    offer_idle[d] = 0;
+    offer_probe[d] = -1;
+    offer_vector[d] = -1;
+    offer_expect[d] = -1;
+    offer_seed[d] = 32'(rand64());
+    offer_bytes[d] = head;
+    offer_first[d] = -1;
+    offer_sent[d] = 1'b0;
+    offer_aborted[d] = 1'b0;
     return d;
   endfunction
 
   function automatic void enqueue(input int d);
     int p;
-    p = d_port[d];
-    if (dq_tail[p] - dq_head[p] >= DQ) begin
-      fail($sformatf("bench: descriptor queue of port %0d full", p));
+    p = offer_port[d];
+    if (offer_tail_index[p] - offer_head_index[p] >= OFFER_QUEUE) begin
+      fail($sformatf("bench: offer queue of port %0d full", p));
       return;
     end
-    dq[p][dq_tail[p] % DQ] = d;
-    dq_tail[p]++;
+    offer_queue[p][offer_tail_index[p] % OFFER_QUEUE] = d;
+    offer_tail_index[p]++;
   endfunction
 
   function automatic int send(input int p, input int kind, input int len, input int tunnel, input int optset);
@@ -477,16 +473,15 @@ module belchen_enc_tb;
   endfunction
 
   // VECTOR FILE
-  logic [31:0] vec [VMAX];
-  int vec_words;
+  logic [31:0] vector_word [VECTOR_WORDS];
 
   function automatic logic [255:0] beat_data(input int d, input int b);
     logic [255:0] x;
     int i;
-    if (d_vec[d] >= 0) begin
+    if (offer_vector[d] >= 0) begin
       for (int w = 0; w < 8; w++) begin
-        if (8*b + w < 8 * d_nbeats[d])
-          x[32*w +: 32] = vec[d_vec[d] + 8*b + w];
+        if (8*b + w < 8 * offer_beats[d])
+          x[32*w +: 32] = vector_word[offer_vector[d] + 8*b + w];
         else
           x[32*w +: 32] = 32'(rand64());
       end
@@ -494,7 +489,7 @@ module belchen_enc_tb;
     end
     for (int k = 0; k < 32; k++) begin
       i = 32*b + k;
-      x[8*k +: 8] = (i < 64) ? d_head[d][8*i +: 8] : body_byte(d_uid[d], i);
+      x[8*k +: 8] = (i < 64) ? offer_bytes[d][8*i +: 8] : body_byte(offer_seed[d], i);
     end
     return x;
   endfunction
@@ -502,10 +497,10 @@ module belchen_enc_tb;
   // TABLE SHADOW
   // Each part (template half, option set half, option length) keeps its last three versions
   // with the cycle its commit was sent and the cycle its completion was seen.
-  logic [255:0] sh_val [PORTS][PARTS][3];
-  longint sh_tc [PORTS][PARTS][3];
-  longint sh_td [PORTS][PARTS][3];
-  int sh_n [PORTS][PARTS];
+  logic [255:0] table_value [PORTS][PARTS][3];
+  longint table_sent [PORTS][PARTS][3];
+  longint table_done [PORTS][PARTS][3];
+  int table_versions [PORTS][PARTS];
 
   function automatic int part_of(input int target, input int index);
     case (target)
@@ -517,72 +512,71 @@ module belchen_enc_tb;
   endfunction
 
   function automatic void shadow_push(input int p, input int part, input logic [255:0] value, input longint tc);
-    if (sh_n[p][part] == 3) begin
+    if (table_versions[p][part] == 3) begin
       for (int v = 0; v < 2; v++) begin
-        sh_val[p][part][v] = sh_val[p][part][v+1];
-        sh_tc[p][part][v] = sh_tc[p][part][v+1];
-        sh_td[p][part][v] = sh_td[p][part][v+1];
+        table_value[p][part][v] = table_value[p][part][v+1];
+        table_sent[p][part][v] = table_sent[p][part][v+1];
+        table_done[p][part][v] = table_done[p][part][v+1];
       end
-      sh_n[p][part] = 2;
+      table_versions[p][part] = 2;
     end
-    sh_val[p][part][sh_n[p][part]] = value;
-    sh_tc[p][part][sh_n[p][part]] = tc;
-    sh_td[p][part][sh_n[p][part]] = NEVER;
-    sh_n[p][part]++;
+    table_value[p][part][table_versions[p][part]] = value;
+    table_sent[p][part][table_versions[p][part]] = tc;
+    table_done[p][part][table_versions[p][part]] = NEVER;
+    table_versions[p][part]++;
   endfunction
 
   function automatic bit version_possible(input int p, input int part, input int v, input longint a, input longint b);
-    if (sh_tc[p][part][v] > b) return 1'b0;
-    for (int w = v + 1; w < sh_n[p][part]; w++)
-      if (sh_td[p][part][w] < a) return 1'b0;
+    if (table_sent[p][part][v] > b) return 1'b0;
+    for (int w = v + 1; w < table_versions[p][part]; w++)
+      if (table_done[p][part][w] < a) return 1'b0;
     return 1'b1;
   endfunction
 
   // IN-SIDE SCOREBOARD
-  int r_next_free;
-  int r_port [MAXR];
-  longint r_tin [MAXR];
-  longint r_tend [MAXR];
-  int r_len [MAXR];
-  int r_tunnel [MAXR];
-  int r_optset [MAXR];
-  int r_nslots [MAXR];
-  int r_base [MAXR];
-  int r_stored [MAXR];
-  logic r_closed [MAXR];
-  logic r_drop [MAXR];
-  int r_desc [MAXR];
-  int r_next [MAXR];
-  int r_prev [MAXR];
-  int r_window [MAXR];                           // S, -1 until the frame has left
-  logic r_spaced [MAXR];
-  longint r_tout [MAXR];
+  int frame_free;
+  int frame_port [FRAMES];
+  longint frame_in [FRAMES];
+  longint frame_end [FRAMES];
+  int frame_len [FRAMES];
+  int frame_tunnel [FRAMES];
+  int frame_optset [FRAMES];
+  int frame_slots [FRAMES];
+  int frame_base [FRAMES];
+  int frame_stored [FRAMES];
+  logic frame_closed [FRAMES];
+  logic frame_dropped [FRAMES];
+  int frame_offer [FRAMES];
+  int frame_next [FRAMES];
+  int frame_prev [FRAMES];
+  int frame_window [FRAMES];                            // S, -1 until the frame has left
+  logic frame_spaced [FRAMES];
 
-  logic [255:0] sbuf [PORTS][SB];
-  int i_rec [PORTS];                             // frame being received, -1 outside frames
-  int i_slot [PORTS];
-  int i_write [PORTS];
-  int i_last [PORTS];
+  logic [255:0] slot_data [PORTS][SLOTS];
+  int input_frame [PORTS];                              // frame being received, -1 outside frames
+  int input_slot [PORTS];
+  int input_write [PORTS];
+  int input_last [PORTS];
   longint end_check [PORTS];
 
-  int oq [PORTS][OQ];
-  int oq_head [PORTS];
-  int oq_tail [PORTS];
+  int expect_queue [PORTS][EXPECT_QUEUE];
+  int expect_head [PORTS];
+  int expect_tail [PORTS];
 
   // counters as the bench counts them
   logic [63:0] count [32];
-  logic [63:0] hist [HS][32];
-  longint hist_cycle [HS];
+  logic [63:0] count_history [HISTORY][32];
+  longint count_cycle [HISTORY];
 
   // out_ready history: low cycles before each cycle
   longint low_total [PORTS];
-  longint low_hist [PORTS][HS];
-  logic ready_hist [PORTS][HS];
+  longint low_history [PORTS][HISTORY];
+  logic ready_history [PORTS][HISTORY];
 
   function automatic longint lows_before(input int p, input longint c);
     if (c < 0) return 0;
     if (c > clk_cycle) return low_total[p];
-    return low_hist[p][c % HS];
+    return low_history[p][c % HISTORY];
   endfunction
 
   function automatic longint lows_between(input int p, input longint lo, input longint hi);
@@ -592,23 +586,23 @@ module belchen_enc_tb;
   function automatic logic [7:0] inner_byte(input int p, input int r, input int i, inout bit missing);
     int j;
     j = i / 32;
-    if (j < r_stored[r]) return sbuf[p][(r_base[r] + j) % SB][8*(i % 32) +: 8];
-    if (!r_closed[r]) missing = 1'b1;
+    if (j < frame_stored[r]) return slot_data[p][(frame_base[r] + j) % SLOTS][8*(i % 32) +: 8];
+    if (!frame_closed[r]) missing = 1'b1;
     return 8'h00;
   endfunction
 
   // OUT-SIDE SCOREBOARD
-  logic o_active [PORTS];
-  int o_rec [PORTS];
-  int o_beat [PORTS];
-  logic o_bad [PORTS];
-  int o_ncand [PORTS];
-  logic [1023:0] c_head [PORTS][NCAND];
-  int c_hlen [PORTS][NCAND];
-  logic [NCAND-1:0] o_mask [PORTS];
-  logic o_hold [PORTS];
-  logic [255:0] o_hold_data [PORTS];
-  logic [39:0] o_hold_ctl [PORTS];
+  logic output_active [PORTS];
+  int output_frame [PORTS];
+  int output_beat [PORTS];
+  logic output_failed [PORTS];
+  int candidate_count [PORTS];
+  logic [1023:0] candidate_header [PORTS][CANDIDATES];
+  int candidate_length [PORTS][CANDIDATES];
+  logic [CANDIDATES-1:0] candidate_mask [PORTS];
+  logic held [PORTS];
+  logic [255:0] held_data [PORTS];
+  logic [34:0] held_control [PORTS];
   int frames_checked [PORTS];
   int frames_dropped [PORTS];
   longint max_latency;
@@ -617,18 +611,18 @@ module belchen_enc_tb;
   longint first_in [PORTS];
   longint last_out [PORTS];
   int probe_b_checked;
-  int open_frames;                               // frames whose lookup met a table write
+  int open_frames;                                      // frames whose lookup met a table write
   int windows_checked;
 
   // OUT_READY PATTERNS
-  int or_mode [PORTS];                           // 0 high, 1 random, 2 bursts
-  int or_permille [PORTS];
-  int or_burst_max [PORTS];
-  int or_burst_left [PORTS];
-  longint or_low_from [PORTS];
-  longint or_low_until [PORTS];
-  longint or_probe_at [PORTS];
-  logic [PORTS-1:0] or_next;
+  int stall_mode [PORTS];                               // 0 high, 1 random, 2 bursts
+  int stall_permille [PORTS];
+  int stall_burst_max [PORTS];
+  int stall_burst_left [PORTS];
+  longint stall_from [PORTS];
+  longint stall_until [PORTS];
+  longint stall_probe_at [PORTS];
+  logic [PORTS-1:0] ready_next;
 
   // BACKGROUND TRAFFIC
   logic auto_on [PORTS];
@@ -639,38 +633,38 @@ module belchen_enc_tb;
   int auto_optset;
 
   // DRIVER
-  int drv_d [PORTS];
-  int drv_b [PORTS];
-  int drv_gap [PORTS];
-  int drv_wait [PORTS];
-  logic drv_on [PORTS];
-  logic [PORTS-1:0] nx_valid;
-  logic [255:0] nx_data [PORTS];
-  logic [PORTS-1:0] nx_start;
-  logic [PORTS-1:0] nx_end;
-  logic [4:0] nx_empty [PORTS];
-  logic [13:0] nx_len [PORTS];
-  logic [7:0] nx_tunnel [PORTS];
-  logic [5:0] nx_optset [PORTS];
+  int driver_offer [PORTS];
+  int driver_beat [PORTS];
+  int driver_gap [PORTS];
+  int driver_wait [PORTS];
+  logic driver_on [PORTS];
+  logic [PORTS-1:0] next_valid;
+  logic [255:0] next_data [PORTS];
+  logic [PORTS-1:0] next_start;
+  logic [PORTS-1:0] next_end;
+  logic [4:0] next_empty [PORTS];
+  logic [13:0] next_len [PORTS];
+  logic [7:0] next_tunnel [PORTS];
+  logic [5:0] next_optset [PORTS];
 
   // CORE RESET EPISODES
-  longint cr_f0;
-  longint cr_e0;
-  logic cr_first;
-  logic rst_seen;
-  logic sb_on;
+  longint core_f0;
+  longint core_e0;
+  logic core_first;
+  logic core_pin;
+  logic checking;
 
   always @(posedge clk) begin
-    if (!rst_n && rst_seen) begin
-      cr_f0 = clk_cycle;
-      cr_e0 = -1;
+    if (!rst_n && core_pin) begin
+      core_f0 = clk_cycle;
+      core_e0 = -1;
     end
-    if (rst_n && !rst_seen) cr_e0 = clk_cycle;
-    rst_seen = rst_n;
+    if (rst_n && !core_pin) core_e0 = clk_cycle;
+    core_pin = rst_n;
   end
 
   function automatic bit core_in_reset(input longint n);
-    return cr_f0 >= 0 && n >= cr_f0 + 1 && (cr_e0 < 0 || n <= cr_e0 + 3);
+    return core_f0 >= 0 && n >= core_f0 + 1 && (core_e0 < 0 || n <= core_e0 + 3);
   endfunction
 
   // CANDIDATE HEADERS
@@ -687,15 +681,15 @@ module belchen_enc_tb;
     bit missing, same, unwritten;
     logic [15:0] fold;
     unwritten = 1'b0;
-    parts[0] = part_of(0, r_tunnel[r]);
-    parts[1] = part_of(1, r_tunnel[r]);
-    parts[2] = part_of(2, r_optset[r]);
-    parts[3] = part_of(2, r_optset[r] | 64);
-    parts[4] = part_of(3, r_optset[r]);
+    parts[0] = part_of(0, frame_tunnel[r]);
+    parts[1] = part_of(1, frame_tunnel[r]);
+    parts[2] = part_of(2, frame_optset[r]);
+    parts[3] = part_of(2, frame_optset[r] | 64);
+    parts[4] = part_of(3, frame_optset[r]);
     total = 1;
     for (int i = 0; i < 5; i++) begin
       nv[i] = 0;
-      for (int k = 0; k < sh_n[p][parts[i]]; k++)
+      for (int k = 0; k < table_versions[p][parts[i]]; k++)
         if (version_possible(p, parts[i], k, a, b)) begin
           vers[i][nv[i]] = k;
           nv[i]++;
@@ -708,11 +702,11 @@ module belchen_enc_tb;
     end
     missing = 1'b0;
     for (int i = 0; i < 64; i++)
-      first[8*i +: 8] = (i < r_len[r]) ? inner_byte(p, r, i, missing) : 8'h00;
+      first[8*i +: 8] = (i < frame_len[r]) ? inner_byte(p, r, i, missing) : 8'h00;
     if (missing)
       fail($sformatf("port %0d frame %0d: first output beat before slots 0 and 1 of the input", p, r));
     fold = flow_fold(first);
-    o_ncand[p] = 0;
+    candidate_count[p] = 0;
     for (int c = 0; c < total; c++) begin
       n = c;
       t = '0;
@@ -724,43 +718,43 @@ module belchen_enc_tb;
         v = vers[i][idx];
         if (v >= 0) begin
           case (i)
-            0: t[255:0] = sh_val[p][parts[i]][v];
-            1: t[511:256] = sh_val[p][parts[i]][v];
-            2: o[255:0] = sh_val[p][parts[i]][v];
-            3: o[511:256] = sh_val[p][parts[i]][v];
-            default: w = sh_val[p][parts[i]][v][4:0];
+            0: t[255:0] = table_value[p][parts[i]][v];
+            1: t[511:256] = table_value[p][parts[i]][v];
+            2: o[255:0] = table_value[p][parts[i]][v];
+            3: o[511:256] = table_value[p][parts[i]][v];
+            default: w = table_value[p][parts[i]][v][4:0];
           endcase
         end
       end
       if (vers[0][0] < 0 || vers[1][0] < 0 || (t[8*63] && (vers[4][0] < 0 || (w != 0 && vers[2][0] < 0) || (w > 8 && vers[3][0] < 0))))
         unwritten = 1'b1;
-      build_header(t, o, w, r_len[r], fold, h, hl);
+      build_header(t, o, w, frame_len[r], fold, h, hl);
       same = 1'b0;
-      for (int k = 0; k < o_ncand[p]; k++)
-        if (c_hlen[p][k] == hl && c_head[p][k] == h) same = 1'b1;
+      for (int k = 0; k < candidate_count[p]; k++)
+        if (candidate_length[p][k] == hl && candidate_header[p][k] == h) same = 1'b1;
       if (!same) begin
-        if (o_ncand[p] == NCAND) begin
+        if (candidate_count[p] == CANDIDATES) begin
           fail("bench: too many candidate headers");
           break;
         end
-        c_head[p][o_ncand[p]] = h;
-        c_hlen[p][o_ncand[p]] = hl;
-        o_ncand[p]++;
+        candidate_header[p][candidate_count[p]] = h;
+        candidate_length[p][candidate_count[p]] = hl;
+        candidate_count[p]++;
       end
     end
     if (unwritten)
-      fail($sformatf("bench: port %0d frame in at %0d reads tunnel %0d and option set %0d, which were never written", p, r_tin[r], r_tunnel[r], r_optset[r]));
-    o_mask[p] = '0;
-    for (int k = 0; k < o_ncand[p]; k++) o_mask[p][k] = 1'b1;
-    if (o_ncand[p] > 1) open_frames++;
+      fail($sformatf("bench: port %0d frame in at %0d reads tunnel %0d and option set %0d, which were never written", p, frame_in[r], frame_tunnel[r], frame_optset[r]));
+    candidate_mask[p] = '0;
+    for (int k = 0; k < candidate_count[p]; k++) candidate_mask[p][k] = 1'b1;
+    if (candidate_count[p] > 1) open_frames++;
   endfunction
 
   // Expected byte q of candidate c of the frame now leaving port p.
   function automatic logic [7:0] expected_byte(input int p, input int c, input int q, inout bit missing);
     int hl;
-    hl = c_hlen[p][c];
-    if (q < hl) return c_head[p][c][8*q +: 8];
-    return inner_byte(p, o_rec[p], q - hl, missing);
+    hl = candidate_length[p][c];
+    if (q < hl) return candidate_header[p][c][8*q +: 8];
+    return inner_byte(p, output_frame[p], q - hl, missing);
   endfunction
 
   function automatic string beat_problem(input int p, input int c, input logic [255:0] data, input logic st, input logic en,
@@ -768,12 +762,12 @@ module belchen_enc_tb;
     int r, k, ol, m, hl;
     bit missing;
     logic [7:0] e;
-    r = o_rec[p];
-    k = o_beat[p];
-    hl = c_hlen[p][c];
-    ol = hl + r_len[r];
+    r = output_frame[p];
+    k = output_beat[p];
+    hl = candidate_length[p][c];
+    ol = hl + frame_len[r];
     m = (ol + 31) / 32;
-    if (olen != 14'(ol)) return $sformatf("out_len expected %0d seen %0d (H %0d, in_len %0d)", ol, olen, hl, r_len[r]);
+    if (olen != 14'(ol)) return $sformatf("out_len expected %0d seen %0d (H %0d, in_len %0d)", ol, olen, hl, frame_len[r]);
     if (k >= m) return $sformatf("beat %0d beyond the %0d beats of the frame", k, m);
     if (st != (k == 0)) return $sformatf("out_start %0d on beat %0d", st, k);
     if (en != (k == m - 1)) return $sformatf("out_end %0d on beat %0d of %0d", en, k, m);
@@ -794,36 +788,36 @@ module belchen_enc_tb;
     longint earliest, expect_at;
     bit exact;
     if (r < 0) return;
-    nr = r_next[r];
-    if (nr < 0 || r_spaced[r] || r_window[r] < 0) return;
-    r_spaced[r] = 1'b1;
-    p = r_port[r];
-    earliest = r_tin[r] + r_window[r];
-    if (r_tin[nr] < earliest)
+    nr = frame_next[r];
+    if (nr < 0 || frame_spaced[r] || frame_window[r] < 0) return;
+    frame_spaced[r] = 1'b1;
+    p = frame_port[r];
+    earliest = frame_in[r] + frame_window[r];
+    if (frame_in[nr] < earliest)
       fail($sformatf("port %0d: start beat taken at cycle %0d, %0d cycles after the one at %0d, inside its window S %0d",
-                     p, r_tin[nr], r_tin[nr] - r_tin[r], r_tin[r], r_window[r]));
-    exact = lows_between(p, r_tin[r] - 10, r_tin[nr]) == 0 && r_tend[r] <= r_tin[r] + r_window[r] - 2 && r_desc[nr] >= 0;
+                     p, frame_in[nr], frame_in[nr] - frame_in[r], frame_in[r], frame_window[r]));
+    exact = lows_between(p, frame_in[r] - 10, frame_in[nr]) == 0 && frame_end[r] <= frame_in[r] + frame_window[r] - 2 && frame_offer[nr] >= 0;
     if (exact) begin
       expect_at = earliest;
-      if (d_offered[r_desc[nr]] > expect_at) expect_at = d_offered[r_desc[nr]];
-      if (r_tin[nr] != expect_at)
+      if (offer_first[frame_offer[nr]] > expect_at) expect_at = offer_first[frame_offer[nr]];
+      if (frame_in[nr] != expect_at)
         fail($sformatf("port %0d: start beat taken at cycle %0d, expected %0d (previous start %0d, S %0d, offered %0d)",
-                       p, r_tin[nr], expect_at, r_tin[r], r_window[r], d_offered[r_desc[nr]]));
+                       p, frame_in[nr], expect_at, frame_in[r], frame_window[r], offer_first[frame_offer[nr]]));
     end
   endfunction
 
   // in_ready over a frame's window without back-pressure: open up to its end beat, closed until the window ends, open again.
   function automatic void window_check(input int p, input int r, input longint n);
     longint t, te, last;
-    t = r_tin[r];
-    te = r_tend[r];
-    last = t + r_window[r];
+    t = frame_in[r];
+    te = frame_end[r];
+    last = t + frame_window[r];
     if (te > last - 2 || last > n || lows_between(p, t - 10, last) != 0) return;
     windows_checked++;
     for (longint c = t; c <= last; c++) begin
-      if (ready_hist[p][c % HS] != (c <= te || c == last)) begin
+      if (ready_history[p][c % HISTORY] != (c <= te || c == last)) begin
         fail($sformatf("port %0d: in_ready %0d in cycle %0d of the window of the frame taken at %0d (end beat at %0d, S %0d)",
-                       p, ready_hist[p][c % HS], c - t, t, te - t, r_window[r]));
+                       p, ready_history[p][c % HISTORY], c - t, t, te - t, frame_window[r]));
         break;
       end
     end
@@ -831,100 +825,98 @@ module belchen_enc_tb;
 
   function automatic void frame_left(input int p, input longint n);
     int r, c, hl, m;
-    r = o_rec[p];
+    r = output_frame[p];
     c = 0;
-    for (int k = 0; k < NCAND; k++)
-      if (o_mask[p][k]) begin
+    for (int k = 0; k < CANDIDATES; k++)
+      if (candidate_mask[p][k]) begin
         c = k;
         break;
       end
-    hl = c_hlen[p][c];
-    m = (hl + r_len[r] + 31) / 32;
-    r_window[r] = (m > 6) ? m : 6;
-    o_active[p] = 1'b0;
+    hl = candidate_length[p][c];
+    m = (hl + frame_len[r] + 31) / 32;
+    frame_window[r] = (m > 6) ? m : 6;
+    output_active[p] = 1'b0;
     frames_checked[p]++;
     last_out[p] = n;
     spacing_check(r);
-    spacing_check(r_prev[r]);
+    spacing_check(frame_prev[r]);
     window_check(p, r, n);
   endfunction
 
   function automatic void out_begin(input int p, input int r, input longint n);
     longint k, due;
     int pr;
-    k = lows_between(p, r_tin[r] - 1, n - 1);
-    due = r_tin[r] + latency + k;
-    r_tout[r] = n;
+    k = lows_between(p, frame_in[r] - 1, n - 1);
+    due = frame_in[r] + latency + k;
     if (n != due)
       fail($sformatf("port %0d: first beat of the frame taken at %0d left at cycle %0d, expected %0d (L %0d, K %0d)",
-                     p, r_tin[r], n, due, latency, k));
-    if (n - r_tin[r] > max_latency) max_latency = n - r_tin[r];
-    make_candidates(p, r, r_tin[r] + 1, n - latency + 3);
-    o_active[p] = 1'b1;
-    o_rec[p] = r;
-    o_beat[p] = 0;
-    o_bad[p] = 1'b0;
-    pr = r_prev[r];
-    if (pr >= 0 && r_desc[pr] >= 0 && d_probe[r_desc[pr]] == 5) begin
+                     p, frame_in[r], n, due, latency, k));
+    if (n - frame_in[r] > max_latency) max_latency = n - frame_in[r];
+    make_candidates(p, r, frame_in[r] + 1, n - latency + 3);
+    output_active[p] = 1'b1;
+    output_frame[p] = r;
+    output_beat[p] = 0;
+    output_failed[p] = 1'b0;
+    pr = frame_prev[r];
+    if (pr >= 0 && frame_offer[pr] >= 0 && offer_probe[frame_offer[pr]] == 5) begin
       probe_b_checked++;
-      $display("port %0d: single out_ready-low cycle at A+5, B taken %0d cycles after A, latency %0d", p, r_tin[r] - r_tin[pr], n - r_tin[r]);
-      if (r_tin[r] != r_tin[pr] + 6 || n - r_tin[r] != latency + 1)
+      $display("port %0d: single out_ready-low cycle at A+5, B taken %0d cycles after A, latency %0d", p, frame_in[r] - frame_in[pr], n - frame_in[r]);
+      if (frame_in[r] != frame_in[pr] + 6 || n - frame_in[r] != latency + 1)
         fail($sformatf("port %0d: frame B after a single out_ready-low cycle in the gap taken %0d after A with latency %0d, expected 6 and %0d",
-                       p, r_tin[r] - r_tin[pr], n - r_tin[r], latency + 1));
+                       p, frame_in[r] - frame_in[pr], n - frame_in[r], latency + 1));
     end
   endfunction
 
   function automatic void out_beat(input int p, input longint n, input logic [255:0] data, input logic st, input logic en,
                                    input logic [4:0] emp, input logic [13:0] olen, input logic [7:0] otun, input logic [5:0] oopt);
-    int r, k, hl, ol, m, d, w;
-    logic [NCAND-1:0] keep;
+    int r, k, ol, d, w;
+    logic [CANDIDATES-1:0] keep;
     string problem;
-    bit missing;
-    r = o_rec[p];
-    k = o_beat[p];
-    if (!o_bad[p] && (otun != 8'(r_tunnel[r]) || oopt != 6'(r_optset[r]))) begin
-      fail($sformatf("port %0d beat %0d: out_tunnel/out_optset %0d/%0d, expected %0d/%0d", p, k, otun, oopt, r_tunnel[r], r_optset[r]));
-      o_bad[p] = 1'b1;
+    r = output_frame[p];
+    k = output_beat[p];
+    if (!output_failed[p] && (otun != 8'(frame_tunnel[r]) || oopt != 6'(frame_optset[r]))) begin
+      fail($sformatf("port %0d beat %0d: out_tunnel/out_optset %0d/%0d, expected %0d/%0d", p, k, otun, oopt, frame_tunnel[r], frame_optset[r]));
+      output_failed[p] = 1'b1;
     end
     keep = '0;
-    for (int c = 0; c < o_ncand[p]; c++)
-      if (o_mask[p][c]) begin
+    for (int c = 0; c < candidate_count[p]; c++)
+      if (candidate_mask[p][c]) begin
         problem = beat_problem(p, c, data, st, en, emp, olen);
         if (problem == "") keep[c] = 1'b1;
       end
     if (keep == '0) begin
-      if (!o_bad[p]) begin
-        for (int c = 0; c < o_ncand[p]; c++)
-          if (o_mask[p][c]) begin
+      if (!output_failed[p]) begin
+        for (int c = 0; c < candidate_count[p]; c++)
+          if (candidate_mask[p][c]) begin
             problem = beat_problem(p, c, data, st, en, emp, olen);
             break;
           end
         fail($sformatf("port %0d frame in at %0d (in_len %0d, tunnel %0d, optset %0d), beat %0d: %s [%0d candidate headers]",
-                       p, r_tin[r], r_len[r], r_tunnel[r], r_optset[r], k, problem, o_ncand[p]));
-        o_bad[p] = 1'b1;
+                       p, frame_in[r], frame_len[r], frame_tunnel[r], frame_optset[r], k, problem, candidate_count[p]));
+        output_failed[p] = 1'b1;
       end
     end else begin
-      o_mask[p] = keep;
+      candidate_mask[p] = keep;
     end
-    d = r_desc[r];
-    if (d >= 0 && d_vexp[d] >= 0 && !o_bad[p]) begin
-      ol = int'(vec[d_vexp[d]]);
+    d = frame_offer[r];
+    if (d >= 0 && offer_expect[d] >= 0 && !output_failed[p]) begin
+      ol = int'(vector_word[offer_expect[d]]);
       if (int'(olen) != ol) begin
-        fail($sformatf("port %0d vector frame in at %0d, beat %0d: out_len %0d, file gives %0d", p, r_tin[r], k, olen, ol));
-        o_bad[p] = 1'b1;
+        fail($sformatf("port %0d vector frame in at %0d, beat %0d: out_len %0d, file gives %0d", p, frame_in[r], k, olen, ol));
+        output_failed[p] = 1'b1;
       end else begin
         for (int q = 32*k; q < 32*k + 32 && q < ol; q++) begin
-          w = d_vexp[d] + 1 + q / 4;
-          if (data[8*(q - 32*k) +: 8] !== vec[w][8*(q % 4) +: 8]) begin
-            fail($sformatf("port %0d vector frame in at %0d: outer byte %0d is %02x, file gives %02x", p, r_tin[r], q,
-                           data[8*(q - 32*k) +: 8], vec[w][8*(q % 4) +: 8]));
-            o_bad[p] = 1'b1;
+          w = offer_expect[d] + 1 + q / 4;
+          if (data[8*(q - 32*k) +: 8] !== vector_word[w][8*(q % 4) +: 8]) begin
+            fail($sformatf("port %0d vector frame in at %0d: outer byte %0d is %02x, file gives %02x", p, frame_in[r], q,
+                           data[8*(q - 32*k) +: 8], vector_word[w][8*(q % 4) +: 8]));
+            output_failed[p] = 1'b1;
             break;
           end
         end
       end
     end
-    o_beat[p]++;
+    output_beat[p]++;
     if (en) frame_left(p, n);
   endfunction
 
@@ -939,18 +931,18 @@ module belchen_enc_tb;
     logic ov, ordy, st, en;
     logic [4:0] emp;
     logic [13:0] olen;
-    logic [39:0] ctl;
+    logic [34:0] ctl;
     // input rules around a core reset
-    if (core_in_reset(n) && in_ready[p] && !(cr_first && n < cr_f0 + 3))
-      fail($sformatf("port %0d: in_ready high in cycle %0d during core reset (f0 %0d, e0 %0d)", p, n, cr_f0, cr_e0));
+    if (core_in_reset(n) && in_ready[p] && !(core_first && n < core_f0 + 3))
+      fail($sformatf("port %0d: in_ready high in cycle %0d during core reset (f0 %0d, e0 %0d)", p, n, core_f0, core_e0));
     // Idle slots fill the slices while out_ready is low, so the reopening cycle is exact only without back-pressure.
-    if (cr_e0 >= 0 && n == cr_e0 + 4 && !in_ready[p] && lows_between(p, cr_e0, n) == 0)
-      fail($sformatf("port %0d: in_ready low in the cycle after e4 of a core reset (e0 %0d)", p, cr_e0));
-    if (cr_f0 >= 0 && n >= cr_f0 + 2 && (cr_e0 < 0 || n <= cr_e0 + 4) && out_valid[p] && !(cr_first && n < cr_f0 + 3))
-      fail($sformatf("port %0d: out_valid high in cycle %0d during core reset (f0 %0d)", p, n, cr_f0));
+    if (core_e0 >= 0 && n == core_e0 + 4 && !in_ready[p] && lows_between(p, core_e0, n) == 0)
+      fail($sformatf("port %0d: in_ready low in the cycle after e4 of a core reset (e0 %0d)", p, core_e0));
+    if (core_f0 >= 0 && n >= core_f0 + 2 && (core_e0 < 0 || n <= core_e0 + 4) && out_valid[p] && !(core_first && n < core_f0 + 3))
+      fail($sformatf("port %0d: out_valid high in cycle %0d during core reset (f0 %0d)", p, n, core_f0));
     if (end_check[p] == n && in_ready[p])
       fail($sformatf("port %0d: in_ready high in the cycle after the end beat of the frame taken at %0d (in_len %0d, end in slot %0d)",
-                     p, r_tin[i_last[p]], r_len[i_last[p]], r_tend[i_last[p]] - r_tin[i_last[p]]));
+                     p, frame_in[input_last[p]], frame_len[input_last[p]], frame_end[input_last[p]] - frame_in[input_last[p]]));
 
     // input transfer
     if (in_valid[p] && in_ready[p] && in_start[p]) begin
@@ -958,64 +950,63 @@ module belchen_enc_tb;
       count[4*p+1] = count[4*p+1] + 64'(in_len[14*p +: 14]);
     end
     if (in_ready[p]) begin
-      if (i_rec[p] >= 0) begin
-        r = i_rec[p];
-        if (i_slot[p] < r_nslots[r] && !r_drop[r]) begin
-          sbuf[p][(r_base[r] + i_slot[p]) % SB] = in_valid[p] ? in_data[256*p +: 256] : '0;
-          r_stored[r] = i_slot[p] + 1;
+      if (input_frame[p] >= 0) begin
+        r = input_frame[p];
+        if (input_slot[p] < frame_slots[r] && !frame_dropped[r]) begin
+          slot_data[p][(frame_base[r] + input_slot[p]) % SLOTS] = in_valid[p] ? in_data[256*p +: 256] : '0;
+          frame_stored[r] = input_slot[p] + 1;
         end
         if (in_valid[p] && in_end[p]) begin
-          r_closed[r] = 1'b1;
-          r_tend[r] = n;
-          i_rec[p] = -1;
+          frame_closed[r] = 1'b1;
+          frame_end[r] = n;
+          input_frame[p] = -1;
           end_check[p] = n + 1;
         end
-        i_slot[p]++;
+        input_slot[p]++;
       end else if (in_valid[p] && in_start[p]) begin
-        r = r_next_free;
-        r_next_free = (r_next_free + 1) % MAXR;
-        r_port[r] = p;
-        r_tin[r] = n;
-        r_tend[r] = n;
-        r_len[r] = int'(in_len[14*p +: 14]);
-        r_tunnel[r] = int'(in_tunnel[8*p +: 8]);
-        r_optset[r] = int'(in_optset[6*p +: 6]);
-        r_nslots[r] = (r_len[r] + 31) / 32;
-        r_drop[r] = r_len[r] == 0 || r_len[r] > 16265;
-        r_base[r] = i_write[p];
-        r_stored[r] = 0;
-        r_closed[r] = 1'b0;
-        r_desc[r] = drv_on[p] ? drv_d[p] : -1;
-        r_window[r] = -1;
-        r_spaced[r] = 1'b0;
-        r_next[r] = -1;
-        r_prev[r] = i_last[p];
-        r_tout[r] = -1;
-        if (r_desc[r] >= 0) d_tin[r_desc[r]] = n;
-        if (i_last[p] >= 0) r_next[i_last[p]] = r;
-        i_last[p] = r;
+        r = frame_free;
+        frame_free = (frame_free + 1) % FRAMES;
+        frame_port[r] = p;
+        frame_in[r] = n;
+        frame_end[r] = n;
+        frame_len[r] = int'(in_len[14*p +: 14]);
+        frame_tunnel[r] = int'(in_tunnel[8*p +: 8]);
+        frame_optset[r] = int'(in_optset[6*p +: 6]);
+        frame_slots[r] = (frame_len[r] + 31) / 32;
+        frame_dropped[r] = frame_len[r] == 0 || frame_len[r] > 16265;
+        frame_base[r] = input_write[p];
+        frame_stored[r] = 0;
+        frame_closed[r] = 1'b0;
+        frame_offer[r] = driver_on[p] ? driver_offer[p] : -1;
+        frame_window[r] = -1;
+        frame_spaced[r] = 1'b0;
+        frame_next[r] = -1;
+        frame_prev[r] = input_last[p];
+        if (frame_offer[r] >= 0) offer_taken[frame_offer[r]] = n;
+        if (input_last[p] >= 0) frame_next[input_last[p]] = r;
+        input_last[p] = r;
         if (first_in[p] < 0) first_in[p] = n;
-        if (!r_drop[r]) begin
-          i_write[p] = i_write[p] + r_nslots[r];
-          sbuf[p][r_base[r] % SB] = in_data[256*p +: 256];
-          r_stored[r] = 1;
-          if (oq_tail[p] - oq_head[p] >= OQ) fail("bench: output queue full");
-          oq[p][oq_tail[p] % OQ] = r;
-          oq_tail[p]++;
-          if (oq_tail[p] - oq_head[p] > 1 && i_write[p] - r_base[oq[p][oq_head[p] % OQ]] > SB)
+        if (!frame_dropped[r]) begin
+          input_write[p] = input_write[p] + frame_slots[r];
+          slot_data[p][frame_base[r] % SLOTS] = in_data[256*p +: 256];
+          frame_stored[r] = 1;
+          if (expect_tail[p] - expect_head[p] >= EXPECT_QUEUE) fail("bench: output queue full");
+          expect_queue[p][expect_tail[p] % EXPECT_QUEUE] = r;
+          expect_tail[p]++;
+          if (expect_tail[p] - expect_head[p] > 1 && input_write[p] - frame_base[expect_queue[p][expect_head[p] % EXPECT_QUEUE]] > SLOTS)
             fail("bench: slot buffer overrun");
         end else begin
           frames_dropped[p]++;
         end
         if (in_end[p]) begin
-          r_closed[r] = 1'b1;
+          frame_closed[r] = 1'b1;
           end_check[p] = n + 1;
         end else begin
-          i_rec[p] = r;
-          i_slot[p] = 1;
+          input_frame[p] = r;
+          input_slot[p] = 1;
         end
-        if (r_desc[r] >= 0 && d_probe[r_desc[r]] > 0) or_probe_at[p] = n + d_probe[r_desc[r]];
-        spacing_check(r_prev[r]);
+        if (frame_offer[r] >= 0 && offer_probe[frame_offer[r]] > 0) stall_probe_at[p] = n + offer_probe[frame_offer[r]];
+        spacing_check(frame_prev[r]);
       end
     end
 
@@ -1028,12 +1019,12 @@ module belchen_enc_tb;
     emp = out_empty[5*p +: 5];
     olen = out_len[14*p +: 14];
     ctl = {st, en, emp, olen, out_tunnel[8*p +: 8], out_optset[6*p +: 6]};
-    if (o_hold[p] && (!ov || beat !== o_hold_data[p] || ctl !== o_hold_ctl[p]))
+    if (held[p] && (!ov || beat !== held_data[p] || ctl !== held_control[p]))
       fail($sformatf("port %0d: output beat changed or withdrawn while out_ready was low", p));
-    o_hold[p] = ov && !ordy;
-    o_hold_data[p] = beat;
-    o_hold_ctl[p] = ctl;
-    if (ov && !o_active[p] && oq_head[p] == oq_tail[p] && !(cr_f0 >= 0 && n >= cr_f0 + 2 && (cr_e0 < 0 || n <= cr_e0 + 4)))
+    held[p] = ov && !ordy;
+    held_data[p] = beat;
+    held_control[p] = ctl;
+    if (ov && !output_active[p] && expect_head[p] == expect_tail[p] && !(core_f0 >= 0 && n >= core_f0 + 2 && (core_e0 < 0 || n <= core_e0 + 4)))
       fail($sformatf("port %0d: out_valid high with no frame expected", p));
     if (ov && ordy) begin
       if (st) begin
@@ -1042,111 +1033,109 @@ module belchen_enc_tb;
         out_frames[p]++;
         out_bytes[p] += longint'(olen);
       end
-      if (!o_active[p]) begin
+      if (!output_active[p]) begin
         if (!st) fail($sformatf("port %0d: output beat without out_start outside a frame", p));
-        else if (oq_head[p] != oq_tail[p]) begin
-          r = oq[p][oq_head[p] % OQ];
-          oq_head[p]++;
+        else if (expect_head[p] != expect_tail[p]) begin
+          r = expect_queue[p][expect_head[p] % EXPECT_QUEUE];
+          expect_head[p]++;
           out_begin(p, r, n);
         end
       end
-      if (o_active[p]) out_beat(p, n, beat, st, en, emp, olen, out_tunnel[8*p +: 8], out_optset[6*p +: 6]);
-    end else if (ordy && !ov && o_active[p]) begin
-      fail($sformatf("port %0d: out_valid low inside an output frame at beat %0d", p, o_beat[p]));
-      o_active[p] = 1'b0;
+      if (output_active[p]) out_beat(p, n, beat, st, en, emp, olen, out_tunnel[8*p +: 8], out_optset[6*p +: 6]);
+    end else if (ordy && !ov && output_active[p]) begin
+      fail($sformatf("port %0d: out_valid low inside an output frame at beat %0d", p, output_beat[p]));
+      output_active[p] = 1'b0;
     end
   endfunction
 
   function automatic void drive_port(input int p, input longint n);
     int d;
     bit present, low;
-    if (drv_on[p] && in_valid[p] && in_ready[p]) begin
-      d = drv_d[p];
-      drv_b[p]++;
-      if (drv_b[p] >= d_nbeats[d]) begin
-        d_sent[d] = 1'b1;
-        drv_d[p] = -1;
-      end else if (drv_b[p] == d_gap_beat[d]) begin
-        drv_gap[p] = d_gap_len[d];
+    if (driver_on[p] && in_valid[p] && in_ready[p]) begin
+      d = driver_offer[p];
+      driver_beat[p]++;
+      if (driver_beat[p] >= offer_beats[d]) begin
+        offer_sent[d] = 1'b1;
+        driver_offer[p] = -1;
+      end else if (driver_beat[p] == offer_gap_beat[d]) begin
+        driver_gap[p] = offer_gap_cycles[d];
       end
     end
-    if (drv_d[p] < 0 && dq_head[p] != dq_tail[p]) begin
-      d = dq[p][dq_head[p] % DQ];
-      if (d_event[d] < 0 || event_flag[d_event[d]]) begin
-        dq_head[p]++;
-        drv_d[p] = d;
-        drv_b[p] = 0;
-        drv_gap[p] = 0;
-        drv_wait[p] = d_idle[d];
-      end
+    if (driver_offer[p] < 0 && offer_head_index[p] != offer_tail_index[p]) begin
+      d = offer_queue[p][offer_head_index[p] % OFFER_QUEUE];
+      offer_head_index[p]++;
+      driver_offer[p] = d;
+      driver_beat[p] = 0;
+      driver_gap[p] = 0;
+      driver_wait[p] = offer_idle[d];
     end
-    if (drv_d[p] < 0 && dq_head[p] == dq_tail[p] && auto_on[p]) begin
-      d = new_frame(p, urange(1, auto_maxlen), auto_tunnels[urange(0, auto_ntunnels - 1)], auto_optset, make_inner(urange(0, KINDS - 1), rand64()));
-      d_idle[d] = urange(0, auto_maxidle);
-      drv_d[p] = d;
-      drv_b[p] = 0;
-      drv_gap[p] = 0;
-      drv_wait[p] = d_idle[d];
+    if (driver_offer[p] < 0 && offer_head_index[p] == offer_tail_index[p] && auto_on[p]) begin
+      d = new_frame(p, random_range(1, auto_maxlen), auto_tunnels[random_range(0, auto_ntunnels - 1)], auto_optset, make_inner(random_range(0, KINDS - 1), rand64()));
+      offer_idle[d] = random_range(0, auto_maxidle);
+      driver_offer[p] = d;
+      driver_beat[p] = 0;
+      driver_gap[p] = 0;
+      driver_wait[p] = offer_idle[d];
     end
     present = 1'b0;
-    if (drv_d[p] >= 0) begin
-      d = drv_d[p];
-      if (drv_b[p] == 0 && d_offered[d] < 0) begin
-        if (drv_wait[p] > 0) drv_wait[p]--;
-        else if (n + 1 >= d_min[d]) present = 1'b1;
-      end else if (drv_gap[p] > 0) begin
-        drv_gap[p]--;
+    if (driver_offer[p] >= 0) begin
+      d = driver_offer[p];
+      if (driver_beat[p] == 0 && offer_first[d] < 0) begin
+        if (driver_wait[p] > 0) driver_wait[p]--;
+        else if (n + 1 >= offer_earliest[d]) present = 1'b1;
+      end else if (driver_gap[p] > 0) begin
+        driver_gap[p]--;
       end else begin
         present = 1'b1;
       end
     end
-    drv_on[p] = present;
+    driver_on[p] = present;
     if (present) begin
-      d = drv_d[p];
-      if (drv_b[p] == 0 && d_offered[d] < 0) d_offered[d] = n + 1;
-      nx_valid[p] = 1'b1;
-      nx_data[p] = beat_data(d, drv_b[p]);
-      nx_start[p] = (drv_b[p] == 0 && !d_orphan[d]) || drv_b[p] == d_start2[d];
-      nx_end[p] = drv_b[p] == d_nbeats[d] - 1;
-      nx_empty[p] = nx_end[p] ? 5'((32 - d_len[d] % 32) % 32) : 5'(rand64());
-      if (nx_start[p] && drv_b[p] == 0) begin
-        nx_len[p] = 14'(d_len[d]);
-        nx_tunnel[p] = 8'(d_tunnel[d]);
-        nx_optset[p] = 6'(d_optset[d]);
+      d = driver_offer[p];
+      if (driver_beat[p] == 0 && offer_first[d] < 0) offer_first[d] = n + 1;
+      next_valid[p] = 1'b1;
+      next_data[p] = beat_data(d, driver_beat[p]);
+      next_start[p] = (driver_beat[p] == 0 && !offer_orphan[d]) || driver_beat[p] == offer_second_start[d];
+      next_end[p] = driver_beat[p] == offer_beats[d] - 1;
+      next_empty[p] = next_end[p] ? 5'((32 - offer_len[d] % 32) % 32) : 5'(rand64());
+      if (next_start[p] && driver_beat[p] == 0) begin
+        next_len[p] = 14'(offer_len[d]);
+        next_tunnel[p] = 8'(offer_tunnel[d]);
+        next_optset[p] = 6'(offer_optset[d]);
       end else begin
-        nx_len[p] = 14'(rand64());
-        nx_tunnel[p] = 8'(rand64());
-        nx_optset[p] = 6'(rand64());
+        next_len[p] = 14'(rand64());
+        next_tunnel[p] = 8'(rand64());
+        next_optset[p] = 6'(rand64());
       end
     end else begin
-      nx_valid[p] = 1'b0;
-      nx_data[p] = rand256();
-      nx_start[p] = 1'(rand64());
-      nx_end[p] = 1'(rand64());
-      nx_empty[p] = 5'(rand64());
-      nx_len[p] = 14'(rand64());
-      nx_tunnel[p] = 8'(rand64());
-      nx_optset[p] = 6'(rand64());
+      next_valid[p] = 1'b0;
+      next_data[p] = rand256();
+      next_start[p] = 1'(rand64());
+      next_end[p] = 1'(rand64());
+      next_empty[p] = 5'(rand64());
+      next_len[p] = 14'(rand64());
+      next_tunnel[p] = 8'(rand64());
+      next_optset[p] = 6'(rand64());
     end
 
     // out_ready for the next cycle
     low = 1'b0;
-    case (or_mode[p])
-      1: low = urange(0, 999) < or_permille[p];
+    case (stall_mode[p])
+      1: low = random_range(0, 999) < stall_permille[p];
       2: begin
-        if (or_burst_left[p] > 0) begin
+        if (stall_burst_left[p] > 0) begin
           low = 1'b1;
-          or_burst_left[p]--;
-        end else if (urange(0, 999) < or_permille[p]) begin
+          stall_burst_left[p]--;
+        end else if (random_range(0, 999) < stall_permille[p]) begin
           low = 1'b1;
-          or_burst_left[p] = urange(1, or_burst_max[p]) - 1;
+          stall_burst_left[p] = random_range(1, stall_burst_max[p]) - 1;
         end
       end
       default: low = 1'b0;
     endcase
-    if (n + 1 >= or_low_from[p] && n + 1 < or_low_until[p]) low = 1'b1;
-    if (n + 1 == or_probe_at[p]) low = 1'b1;
-    or_next[p] = !low;
+    if (n + 1 >= stall_from[p] && n + 1 < stall_until[p]) low = 1'b1;
+    if (n + 1 == stall_probe_at[p]) low = 1'b1;
+    ready_next[p] = !low;
   endfunction
 
   always @(negedge clk) begin
@@ -1159,94 +1148,94 @@ module belchen_enc_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (!sb_on && cr_e0 > 0 && n >= cr_e0 + 1) sb_on = 1'b1;
+    if (!checking && core_e0 > 0 && n >= core_e0 + 1) checking = 1'b1;
 
     // reset flush
-    if (cr_f0 >= 0 && n == cr_f0 + 1) begin
+    if (core_f0 >= 0 && n == core_f0 + 1) begin
       for (p = 0; p < port_count; p++)
-        if (drv_d[p] >= 0 && drv_b[p] > 0) begin
-          d_aborted[drv_d[p]] = 1'b1;
-          drv_d[p] = -1;
+        if (driver_offer[p] >= 0 && driver_beat[p] > 0) begin
+          offer_aborted[driver_offer[p]] = 1'b1;
+          driver_offer[p] = -1;
         end
     end
-    if (cr_f0 >= 0 && n == cr_f0 + 2) begin
+    if (core_f0 >= 0 && n == core_f0 + 2) begin
       for (p = 0; p < port_count; p++) begin
-        i_rec[p] = -1;
-        i_last[p] = -1;
-        oq_head[p] = oq_tail[p];
-        o_active[p] = 1'b0;
-        o_hold[p] = 1'b0;
+        input_frame[p] = -1;
+        input_last[p] = -1;
+        expect_head[p] = expect_tail[p];
+        output_active[p] = 1'b0;
+        held[p] = 1'b0;
         end_check[p] = -1;
-        or_probe_at[p] = -1;
+        stall_probe_at[p] = -1;
       end
       for (int i = 0; i < 32; i++) count[i] = '0;
     end
 
     for (p = 0; p < port_count; p++) begin
-      ready_hist[p][n % HS] = in_ready[p];
-      low_hist[p][n % HS] = low_total[p];
+      ready_history[p][n % HISTORY] = in_ready[p];
+      low_history[p][n % HISTORY] = low_total[p];
       if (!out_ready[p]) low_total[p]++;
     end
 
-    if (sb_on)
+    if (checking)
       for (p = 0; p < port_count; p++) check_port(p, n);
-    for (int i = 0; i < 32; i++) hist[n % HS][i] = count[i];
-    hist_cycle[n % HS] = n;
+    for (int i = 0; i < 32; i++) count_history[n % HISTORY][i] = count[i];
+    count_cycle[n % HISTORY] = n;
 
     for (p = 0; p < port_count; p++) drive_port(p, n);
   end
 
   always @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      in_valid[p] <= nx_valid[p];
-      in_data[256*p +: 256] <= nx_data[p];
-      in_start[p] <= nx_start[p];
-      in_end[p] <= nx_end[p];
-      in_empty[5*p +: 5] <= nx_empty[p];
-      in_len[14*p +: 14] <= nx_len[p];
-      in_tunnel[8*p +: 8] <= nx_tunnel[p];
-      in_optset[6*p +: 6] <= nx_optset[p];
+      in_valid[p] <= next_valid[p];
+      in_data[256*p +: 256] <= next_data[p];
+      in_start[p] <= next_start[p];
+      in_end[p] <= next_end[p];
+      in_empty[5*p +: 5] <= next_empty[p];
+      in_len[14*p +: 14] <= next_len[p];
+      in_tunnel[8*p +: 8] <= next_tunnel[p];
+      in_optset[6*p +: 6] <= next_optset[p];
     end
-    out_ready <= or_next;
+    out_ready <= ready_next;
   end
 
   // RING
-  logic [63:0] rq_msg [RQ];
-  longint rq_at [RQ];
-  longint rq_head;
-  longint rq_tail;
-  logic rs_done [RQ];
-  logic rs_lost [RQ];
-  logic rs_sent [RQ];
-  logic [63:0] rs_resp [RQ];
-  longint rs_ring [RQ];                          // ring cycle the message was driven in
-  longint rs_clk [RQ];                           // clk cycle at that time
-  longint rs_rclk [RQ];                          // clk cycle when it came back
-  longint rx_seq [8];
-  logic rlow [32];                               // ring reset pin as sampled at each edge
-  longint rr_f0;
-  longint rr_e0;
-  logic ring_rst_seen;
-  logic ring_on;
-  logic nx_ring_valid;
-  logic [63:0] nx_ring_data;
+  logic [63:0] message [MESSAGES];
+  longint message_at [MESSAGES];
+  longint message_head;
+  longint message_tail;
+  logic message_done [MESSAGES];
+  logic message_lost [MESSAGES];
+  logic message_sent [MESSAGES];
+  logic [63:0] message_reply [MESSAGES];
+  longint message_ring_cycle [MESSAGES];                // ring cycle the message was driven in
+  longint message_clk_cycle [MESSAGES];                 // clk cycle at that time
+  longint message_reply_cycle [MESSAGES];               // clk cycle when it came back
+  longint message_due [8];
+  logic ring_low [32];                                  // ring reset pin as sampled at each edge
+  longint ring_f0;
+  longint ring_e0;
+  logic ring_pin;
+  logic ring_checking;
+  logic next_ring_valid;
+  logic [63:0] next_ring_data;
   int ring_lost_count;
 
   always @(posedge ring_clk) begin
-    rlow[ring_cycle % 32] = !ring_rst_n;
-    if (!ring_rst_n && ring_rst_seen) begin
-      rr_f0 = ring_cycle;
-      rr_e0 = -1;
+    ring_low[ring_cycle % 32] = !ring_rst_n;
+    if (!ring_rst_n && ring_pin) begin
+      ring_f0 = ring_cycle;
+      ring_e0 = -1;
     end
-    if (ring_rst_n && !ring_rst_seen) rr_e0 = ring_cycle;
-    ring_rst_seen = ring_rst_n;
-    ring_in_valid <= nx_ring_valid;
-    ring_in_data <= nx_ring_data;
+    if (ring_rst_n && !ring_pin) ring_e0 = ring_cycle;
+    ring_pin = ring_rst_n;
+    ring_in_valid <= next_ring_valid;
+    ring_in_data <= next_ring_data;
   end
 
   function automatic bit ring_low_at(input longint e);
     if (e < 1) return 1'b0;
-    return rlow[e % 32];
+    return ring_low[e % 32];
   endfunction
 
   always @(negedge ring_clk) begin
@@ -1254,87 +1243,87 @@ module belchen_enc_tb;
     logic [63:0] msg, seen;
     bit dropped, either;
     m = ring_cycle;
-    if (!ring_on && rr_e0 > 0 && m >= rr_e0 + 1) ring_on = 1'b1;
-    s = rx_seq[m % 8];
-    rx_seq[m % 8] = -1;
-    if (ring_on) begin
+    if (!ring_checking && ring_e0 > 0 && m >= ring_e0 + 1) ring_checking = 1'b1;
+    s = message_due[m % 8];
+    message_due[m % 8] = -1;
+    if (ring_checking) begin
       seen = ring_out_data;
       if (s >= 0) begin
         e = m - 1;
-        msg = rq_msg[s % RQ];
+        msg = message[s % MESSAGES];
         dropped = ring_low_at(e - 1) || ring_low_at(e - 2);
         either = ring_low_at(e);
         if (dropped) begin
-          rs_lost[s % RQ] = 1'b1;
+          message_lost[s % MESSAGES] = 1'b1;
           ring_lost_count++;
           if (ring_out_valid)
-            fail($sformatf("ring: message sampled at ring edge %0d during ring reset (f0 %0d) left the node", e, rr_f0));
+            fail($sformatf("ring: message sampled at ring edge %0d during ring reset (f0 %0d) left the node", e, ring_f0));
         end else if (!ring_out_valid) begin
-          rs_lost[s % RQ] = 1'b1;
+          message_lost[s % MESSAGES] = 1'b1;
           ring_lost_count++;
           if (!either) fail($sformatf("ring: message %016x sampled at ring edge %0d not forwarded two cycles later", msg, e));
         end else if (msg[63:62] == 2'd2 && msg[61:56] == 6'(NODE_ID)) begin
           if (seen[63:32] !== {2'd3, msg[61:32]})
             fail($sformatf("ring: read %016x answered as %016x", msg, seen));
-          rs_resp[s % RQ] = seen;
+          message_reply[s % MESSAGES] = seen;
         end else if (seen !== msg) begin
           fail($sformatf("ring: message %016x forwarded as %016x", msg, seen));
         end else begin
-          rs_resp[s % RQ] = seen;
+          message_reply[s % MESSAGES] = seen;
         end
-        rs_rclk[s % RQ] = clk_cycle;
-        rs_done[s % RQ] = 1'b1;
+        message_reply_cycle[s % MESSAGES] = clk_cycle;
+        message_done[s % MESSAGES] = 1'b1;
       end else if (ring_out_valid) begin
         fail($sformatf("ring: unexpected message %016x at ring_out", seen));
       end
     end else if (s >= 0) begin
-      rs_lost[s % RQ] = 1'b1;
-      rs_done[s % RQ] = 1'b1;
+      message_lost[s % MESSAGES] = 1'b1;
+      message_done[s % MESSAGES] = 1'b1;
     end
 
-    if (rq_head < rq_tail && rq_at[rq_head % RQ] <= m + 1) begin
-      s = rq_head;
-      rq_head++;
-      nx_ring_valid = 1'b1;
-      nx_ring_data = rq_msg[s % RQ];
-      rs_ring[s % RQ] = m + 1;
-      rs_clk[s % RQ] = clk_cycle;
-      rs_sent[s % RQ] = 1'b1;
-      rx_seq[(m + 3) % 8] = s;
+    if (message_head < message_tail && message_at[message_head % MESSAGES] <= m + 1) begin
+      s = message_head;
+      message_head++;
+      next_ring_valid = 1'b1;
+      next_ring_data = message[s % MESSAGES];
+      message_ring_cycle[s % MESSAGES] = m + 1;
+      message_clk_cycle[s % MESSAGES] = clk_cycle;
+      message_sent[s % MESSAGES] = 1'b1;
+      message_due[(m + 3) % 8] = s;
     end else begin
-      nx_ring_valid = 1'b0;
-      nx_ring_data = rand64();
+      next_ring_valid = 1'b0;
+      next_ring_data = rand64();
     end
   end
 
   // RING ACCESS
-  localparam logic [15:0] A_ID = 16'h0000;
-  localparam logic [15:0] A_STATUS = 16'h0001;
-  localparam logic [15:0] A_CLEAR = 16'h0002;
-  localparam logic [15:0] A_PARAMS = 16'h0003;
-  localparam logic [15:0] A_STAGE = 16'h0008;
-  localparam logic [15:0] A_COMMIT = 16'h0010;
-  localparam logic [15:0] A_SNAPSHOT = 16'h0011;
-  localparam logic [15:0] A_COUNTER = 16'h0100;
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0001;
+  localparam logic [15:0] REG_CLEAR = 16'h0002;
+  localparam logic [15:0] REG_PARAMS = 16'h0003;
+  localparam logic [15:0] REG_STAGE = 16'h0008;
+  localparam logic [15:0] REG_COMMIT = 16'h0010;
+  localparam logic [15:0] REG_SNAPSHOT = 16'h0011;
+  localparam logic [15:0] REG_COUNTER = 16'h0100;
 
   function automatic longint ring_post(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data, input longint at,
                                        input int node = NODE_ID);
     longint s;
-    s = rq_tail;
-    rq_msg[s % RQ] = {op, 6'(node), 8'(s), address, data};
-    rq_at[s % RQ] = at;
-    rs_done[s % RQ] = 1'b0;
-    rs_lost[s % RQ] = 1'b0;
-    rs_sent[s % RQ] = 1'b0;
-    rs_resp[s % RQ] = '0;
-    rq_tail++;
+    s = message_tail;
+    message[s % MESSAGES] = {op, 6'(node), 8'(s), address, data};
+    message_at[s % MESSAGES] = at;
+    message_done[s % MESSAGES] = 1'b0;
+    message_lost[s % MESSAGES] = 1'b0;
+    message_sent[s % MESSAGES] = 1'b0;
+    message_reply[s % MESSAGES] = '0;
+    message_tail++;
     return s;
   endfunction
 
   task automatic ring_wait(input longint s);
     int guard;
     guard = 0;
-    while (!rs_done[s % RQ]) begin
+    while (!message_done[s % MESSAGES]) begin
       @(posedge ring_clk);
       guard++;
       if (guard > 4000) begin
@@ -1348,15 +1337,15 @@ module belchen_enc_tb;
     longint s;
     s = ring_post(2'd1, address, data, 0);
     ring_wait(s);
-    if (rs_lost[s % RQ]) fail($sformatf("ring: write of %04x lost", address));
+    if (message_lost[s % MESSAGES]) fail($sformatf("ring: write of %04x lost", address));
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     longint s;
     s = ring_post(2'd2, address, 32'(rand64()), 0);
     ring_wait(s);
-    if (rs_lost[s % RQ]) fail($sformatf("ring: read of %04x lost", address));
-    data = rs_resp[s % RQ][31:0];
+    if (message_lost[s % MESSAGES]) fail($sformatf("ring: read of %04x lost", address));
+    data = message_reply[s % MESSAGES][31:0];
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask, input string what);
@@ -1371,11 +1360,11 @@ module belchen_enc_tb;
     logic [31:0] data;
     longint s;
     for (int i = 0; i < 400; i++) begin
-      s = ring_post(2'd2, A_STATUS, 0, 0);
+      s = ring_post(2'd2, REG_STATUS, 0, 0);
       ring_wait(s);
-      data = rs_resp[s % RQ][31:0];
-      if (!rs_lost[s % RQ] && !data[bit_index]) begin
-        seen_at = rs_rclk[s % RQ];
+      data = message_reply[s % MESSAGES][31:0];
+      if (!message_lost[s % MESSAGES] && !data[bit_index]) begin
+        seen_at = message_reply_cycle[s % MESSAGES];
         return;
       end
     end
@@ -1386,18 +1375,18 @@ module belchen_enc_tb;
   // CONFIGURATION
   logic [31:0] stage_shadow [8];
   logic stage_known [8];
-  logic pend_on;
-  logic [7:0] pend_mask;
-  int pend_part;
+  logic pending_on;
+  logic [7:0] pending_mask;
+  int pending_part;
   longint commit_seen;
   int commits_done;
 
   task automatic stage_write(input logic [255:0] data, input int words);
-    longint s, last;
+    longint last;
     last = -1;
     for (int k = 0; k < words; k++)
       if (!stage_known[k] || stage_shadow[k] !== data[32*k +: 32]) begin
-        last = ring_post(2'd1, A_STAGE + 16'(k), data[32*k +: 32], 0);
+        last = ring_post(2'd1, REG_STAGE + 16'(k), data[32*k +: 32], 0);
         stage_shadow[k] = data[32*k +: 32];
         stage_known[k] = 1'b1;
       end
@@ -1408,10 +1397,10 @@ module belchen_enc_tb;
     longint t;
     wait_status_low(0, t);
     commit_seen = t;
-    if (pend_on) begin
+    if (pending_on) begin
       for (int p = 0; p < port_count; p++)
-        if (pend_mask[p]) sh_td[p][pend_part][sh_n[p][pend_part] - 1] = t;
-      pend_on = 1'b0;
+        if (pending_mask[p]) table_done[p][pending_part][table_versions[p][pending_part] - 1] = t;
+      pending_on = 1'b0;
       commits_done++;
     end
   endtask
@@ -1423,14 +1412,14 @@ module belchen_enc_tb;
     value = (target == 3) ? {251'd0, data[4:0]} : data;
     stage_write(data, (target == 3) ? 1 : 8);
     commit_finish_body();
-    s = ring_post(2'd1, A_COMMIT, {8'd0, mask, 6'd0, 2'(target), 8'(index)}, 0);
+    s = ring_post(2'd1, REG_COMMIT, {8'd0, mask, 6'd0, 2'(target), 8'(index)}, 0);
     ring_wait(s);
-    if (rs_lost[s % RQ]) fail("ring: COMMIT lost");
-    pend_on = 1'b1;
-    pend_mask = mask;
-    pend_part = part_of(target, index);
+    if (message_lost[s % MESSAGES]) fail("ring: COMMIT lost");
+    pending_on = 1'b1;
+    pending_mask = mask;
+    pending_part = part_of(target, index);
     for (int p = 0; p < port_count; p++)
-      if (mask[p]) shadow_push(p, pend_part, value, rs_clk[s % RQ] - 2);
+      if (mask[p]) shadow_push(p, pending_part, value, message_clk_cycle[s % MESSAGES] - 2);
   endtask
 
   task automatic write_template(input logic [7:0] mask, input int index, input logic [511:0] t);
@@ -1452,30 +1441,30 @@ module belchen_enc_tb;
     logic [31:0] data;
     bit match;
     wait_status_low(1, hi);
-    s = ring_post(2'd1, A_SNAPSHOT, 32'(rand64()), 0);
+    s = ring_post(2'd1, REG_SNAPSHOT, 32'(rand64()), 0);
     ring_wait(s);
-    lo = rs_clk[s % RQ] - 2;
+    lo = message_clk_cycle[s % MESSAGES] - 2;
     wait_status_low(1, hi);
-    for (int i = 0; i < 64; i++) reads[i] = ring_post(2'd2, A_COUNTER + 16'(i), 32'(rand64()), 0);
+    for (int i = 0; i < 64; i++) reads[i] = ring_post(2'd2, REG_COUNTER + 16'(i), 32'(rand64()), 0);
     ring_wait(reads[63]);
     for (int i = 0; i < 64; i++) begin
-      if (rs_lost[reads[i] % RQ]) fail("ring: counter read lost");
-      data = rs_resp[reads[i] % RQ][31:0];
+      if (message_lost[reads[i] % MESSAGES]) fail("ring: counter read lost");
+      data = message_reply[reads[i] % MESSAGES][31:0];
       if (i % 2 == 0) value[i/2][31:0] = data;
       else value[i/2][63:32] = data;
     end
     found = -1;
-    if (hi - lo >= HS - 8) fail("bench: snapshot window longer than the history");
+    if (hi - lo >= HISTORY - 8) fail("bench: snapshot window longer than the history");
     for (longint c = lo; c <= hi && found < 0; c++) begin
-      match = hist_cycle[c % HS] == c;
-      for (int i = 0; i < 32 && match; i++) if (hist[c % HS][i] !== value[i]) match = 1'b0;
+      match = count_cycle[c % HISTORY] == c;
+      for (int i = 0; i < 32 && match; i++) if (count_history[c % HISTORY][i] !== value[i]) match = 1'b0;
       if (match) found = c;
     end
     if (found < 0) begin
       fail($sformatf("snapshot %s: no cycle from %0d to %0d matches all 32 counters", what, lo, hi));
       for (int i = 0; i < 32; i++)
-        if (hist[hi % HS][i] !== value[i])
-          $display("  port %0d counter %0d: read %0d, bench %0d at cycle %0d", i / 4, i % 4, value[i], hist[hi % HS][i], hi);
+        if (count_history[hi % HISTORY][i] !== value[i])
+          $display("  port %0d counter %0d: read %0d, bench %0d at cycle %0d", i / 4, i % 4, value[i], count_history[hi % HISTORY][i], hi);
     end else begin
       $display("snapshot %s: counters match cycle %0d (request sent at %0d, done seen at %0d); port 0 frames in/out %0d/%0d",
                what, found, lo + 2, hi, value[0], value[2]);
@@ -1535,7 +1524,7 @@ module belchen_enc_tb;
   endtask
 
   function automatic bit port_quiet(input int p);
-    return dq_head[p] == dq_tail[p] && drv_d[p] < 0 && oq_head[p] == oq_tail[p] && !o_active[p] && i_rec[p] < 0;
+    return offer_head_index[p] == offer_tail_index[p] && driver_offer[p] < 0 && expect_head[p] == expect_tail[p] && !output_active[p] && input_frame[p] < 0;
   endfunction
 
   task automatic wait_quiet(input int limit);
@@ -1552,16 +1541,7 @@ module belchen_enc_tb;
     for (int p = 0; p < port_count; p++)
       if (!port_quiet(p))
         fail($sformatf("port %0d: traffic not finished (queued %0d, expected out %0d, in frame %0d, sending %0d)",
-                       p, dq_tail[p] - dq_head[p], oq_tail[p] - oq_head[p], i_rec[p] >= 0, drv_d[p] >= 0));
-  endtask
-
-  // Waits until every queued frame of port p has been taken.
-  task automatic wait_taken(input int p, input int limit);
-    for (int i = 0; i < limit; i++) begin
-      if (dq_head[p] == dq_tail[p] && drv_d[p] < 0) return;
-      @(posedge clk);
-    end
-    fail($sformatf("port %0d: queued frames not taken", p));
+                       p, offer_tail_index[p] - offer_head_index[p], expect_tail[p] - expect_head[p], input_frame[p] >= 0, driver_offer[p] >= 0));
   endtask
 
   // RESET DRIVE
@@ -1587,7 +1567,7 @@ module belchen_enc_tb;
   task automatic wait_core_ready();
     logic [31:0] data;
     for (int i = 0; i < 100; i++) begin
-      reg_read(A_STATUS, data);
+      reg_read(REG_STATUS, data);
       if (!data[2] && !data[0] && !data[1]) return;
     end
     fail($sformatf("STATUS stays %08x after reset", data));
@@ -1604,12 +1584,12 @@ module belchen_enc_tb;
     repeat (60) @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b1;
-    cr_first = 1'b1;
+    core_first = 1'b1;
     repeat (8) @(posedge clk);
-    cr_first = 1'b0;
+    core_first = 1'b0;
     wait_core_ready();
-    reg_expect(A_ID, 32'h4245_4e43, '1, "ID");
-    reg_read(A_PARAMS, data);
+    reg_expect(REG_ID, 32'h4245_4e43, '1, "ID");
+    reg_read(REG_PARAMS, data);
     delay_depth = int'(data[3:0]);
     latency = delay_depth + 3;
     if (delay_depth < 7 || delay_depth > 11) fail($sformatf("PARAMS DELAY_DEPTH %0d outside 7 to 11", delay_depth));
@@ -1626,7 +1606,7 @@ module belchen_enc_tb;
       total += frames_checked[p];
       if (frames_checked[p] == 0 && every_port) fail($sformatf("port %0d: no frame checked", p));
     end
-    if (pend_on) commit_finish();
+    if (pending_on) commit_finish();
     $display("%0d frames checked (%0d looked up during a table write, %0d with in_ready checked over the window), %0d dropped as specified",
              total, open_frames, windows_checked, frames_dropped.sum());
     $display("%0d commits, %0d cycles, largest latency %0d", commits_done, clk_cycle, max_latency);
@@ -1639,24 +1619,20 @@ module belchen_enc_tb;
   // TEST HELPERS
   task automatic wait_sent(input int d, input int limit);
     for (int i = 0; i < limit; i++) begin
-      if (d_sent[d] || d_aborted[d]) return;
+      if (offer_sent[d] || offer_aborted[d]) return;
       @(posedge clk);
     end
-    fail($sformatf("port %0d: frame not taken", d_port[d]));
+    fail($sformatf("port %0d: frame not taken", offer_port[d]));
   endtask
 
   task automatic stage_readback(input logic [255:0] value, input string what);
     longint reads [8];
-    for (int k = 0; k < word_count; k++) reads[k] = ring_post(2'd2, A_STAGE + 16'(k), 32'h0, 0);
+    for (int k = 0; k < word_count; k++) reads[k] = ring_post(2'd2, REG_STAGE + 16'(k), 32'h0, 0);
     ring_wait(reads[7]);
     for (int k = 0; k < word_count; k++)
-      if (rs_lost[reads[k] % RQ] || rs_resp[reads[k] % RQ][31:0] !== value[32*k +: 32])
-        fail($sformatf("%s: STAGE%0d reads %08x, expected %08x", what, k, rs_resp[reads[k] % RQ][31:0], value[32*k +: 32]));
+      if (message_lost[reads[k] % MESSAGES] || message_reply[reads[k] % MESSAGES][31:0] !== value[32*k +: 32])
+        fail($sformatf("%s: STAGE%0d reads %08x, expected %08x", what, k, message_reply[reads[k] % MESSAGES][31:0], value[32*k +: 32]));
   endtask
-
-  function automatic int frames_queued(input int p);
-    return dq_tail[p] - dq_head[p];
-  endfunction
 
   task automatic all_auto(input bit on);
     for (int p = 0; p < port_count; p++) auto_on[p] = on;
@@ -1674,8 +1650,8 @@ module belchen_enc_tb;
     commit_finish();
     for (int p = 0; p < port_count; p++)
       for (int i = 0; i < 60; i++) begin
-        tunnel = urange(1, 3);
-        void'(send(p, urange(0, KINDS - 1), urange(128, 1518), tunnel, (tunnel == 3) ? 1 : urange(0, 63)));
+        tunnel = random_range(1, 3);
+        void'(send(p, random_range(0, KINDS - 1), random_range(128, 1518), tunnel, (tunnel == 3) ? 1 : random_range(0, 63)));
       end
     wait_quiet(20000);
     lowest = 1.0e9;
@@ -1694,18 +1670,16 @@ module belchen_enc_tb;
 
   // HEADERS
   task automatic test_headers();
-    int lens [13];
     int short_lens [11];
-    int c, p, form, d;
+    int c, p;
     logic [511:0] base0, base1, o;
     watchdog_cycles = 60000;
-    lens = '{1, 31, 32, 33, 59, 60, 64, 127, 128, 129, 1518, 9000, 16265};
     short_lens = '{1, 31, 32, 33, 59, 60, 64, 127, 128, 129, 1518};
     // templates 1 to 8 hold the eight forms (bit 0 Geneve, bit 1 tag, bit 2 id_hash)
     for (int f = 0; f < 8; f++) write_template(8'hff, f + 1, make_template(f[0], f[1], f[2], rand64()));
     write_template(8'hff, 255, make_template(1, 1, 1, rand64()));
     write_template(8'hff, 128, make_template(0, 0, 1, rand64()));
-    // option set s holds s words up to 16; sets 17 and 18 store 20 and 31
+    // option set s holds s words up to 16, sets 17 and 18 store 20 and 31
     base0 = rand512();
     base1 = rand512();
     for (int s = 0; s < 19; s++) begin
@@ -1777,8 +1751,8 @@ module belchen_enc_tb;
       for (p = 0; p < port_count; p++) begin
         k = 1 + p + 8 * round;
         d = send(p, p, 128, 1, 0);
-        d_probe[d] = k;
-        d_idle[d] = 4;
+        offer_probe[d] = k;
+        offer_idle[d] = 4;
         void'(send(p, p + 1, 128, 1, 0));
         void'(send(p, p + 2, 64, 3, 0));
         void'(send(p, p + 3, 64, 2, 0));
@@ -1789,40 +1763,39 @@ module belchen_enc_tb;
 
     // short frames under long headers with stalls
     for (p = 0; p < port_count; p++) begin
-      or_mode[p] = 2;
-      or_permille[p] = 60 + 20 * p;
-      or_burst_max[p] = 1 + 2 * p;
+      stall_mode[p] = 2;
+      stall_permille[p] = 60 + 20 * p;
+      stall_burst_max[p] = 1 + 2 * p;
       for (int i = 0; i < 6; i++) begin
         void'(send(p, i, 64, 3, 0));
-        void'(send(p, i + 6, urange(1, 64), 2, 0));
+        void'(send(p, i + 6, random_range(1, 64), 2, 0));
       end
     end
     wait_quiet(4000);
 
-    // random stalls and frames; port 3 is held for 300 cycles
+    // random stalls, with port 3 held for 300 cycles
     for (p = 0; p < port_count; p++) begin
-      or_mode[p] = (p % 2 == 0) ? 1 : 2;
-      or_permille[p] = urange(50, 400);
-      or_burst_max[p] = urange(1, 24);
+      stall_mode[p] = (p % 2 == 0) ? 1 : 2;
+      stall_permille[p] = random_range(50, 400);
+      stall_burst_max[p] = random_range(1, 24);
     end
-    or_low_from[3] = clk_cycle + 150;
-    or_low_until[3] = clk_cycle + 450;
+    stall_from[3] = clk_cycle + 150;
+    stall_until[3] = clk_cycle + 450;
     for (p = 0; p < port_count; p++)
       for (int i = 0; i < 36; i++) begin
-        pick = urange(0, 9);
-        len = (pick < 6) ? urange(1, 200) : (pick < 9) ? urange(200, 1518) : 64;
-        tunnel = urange(1, 4);
-        optset = urange(0, 3);
-        d = send(p, urange(0, KINDS - 1), len, tunnel, optset);
-        if (urange(0, 3) == 0) d_idle[d] = urange(1, 12);
+        pick = random_range(0, 9);
+        len = (pick < 6) ? random_range(1, 200) : (pick < 9) ? random_range(200, 1518) : 64;
+        tunnel = random_range(1, 4);
+        optset = random_range(0, 3);
+        d = send(p, random_range(0, KINDS - 1), len, tunnel, optset);
+        if (random_range(0, 3) == 0) offer_idle[d] = random_range(1, 12);
       end
     wait_quiet(20000);
-    for (p = 0; p < port_count; p++) or_mode[p] = 0;
+    for (p = 0; p < port_count; p++) stall_mode[p] = 0;
   endtask
 
   // CONFIGURATION
   task automatic test_config();
-    logic [31:0] data;
     logic [511:0] ta, tb;
     longint s, t0, held_until;
     int d;
@@ -1833,26 +1806,26 @@ module belchen_enc_tb;
     commit_finish();
     for (int p = 0; p < port_count; p++)
       for (int i = 0; i < 70; i++) begin
-        d = send(p, urange(0, KINDS - 1), urange(40, 500), urange(1, 2), 2);
-        if (urange(0, 4) == 0) d_idle[d] = urange(1, 20);
+        d = send(p, random_range(0, KINDS - 1), random_range(40, 500), random_range(1, 2), 2);
+        if (random_range(0, 4) == 0) offer_idle[d] = random_range(1, 20);
       end
 
     // register map
-    reg_write(A_ID, 32'h1234_5678);
-    reg_expect(A_ID, 32'h4245_4e43, '1, "ID after a write");
-    reg_write(A_PARAMS, 32'h0);
-    reg_expect(A_PARAMS, 32'(delay_depth) | 32'h80 | (32'(NODE_ID) << 8), 32'h3fff, "PARAMS after a write");
-    reg_write(A_STATUS, 32'hffff_ffff);
-    reg_expect(A_STATUS, 32'h0, 32'hffff_ffff, "STATUS after a write");
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, 32'h4245_4e43, '1, "ID after a write");
+    reg_write(REG_PARAMS, 32'h0);
+    reg_expect(REG_PARAMS, 32'(delay_depth) | 32'h80 | (32'(NODE_ID) << 8), 32'h3fff, "PARAMS after a write");
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS after a write");
     for (int k = 0; k < word_count; k++) begin
-      reg_write(A_STAGE + 16'(k), 32'h5a00_0000 + 32'(k * 32'h0011_0101));
+      reg_write(REG_STAGE + 16'(k), 32'h5a00_0000 + 32'(k * 32'h0011_0101));
       stage_shadow[k] = 32'h5a00_0000 + 32'(k * 32'h0011_0101);
       stage_known[k] = 1'b1;
     end
-    for (int k = 0; k < word_count; k++) reg_expect(A_STAGE + 16'(k), stage_shadow[k], '1, "STAGE read back");
-    reg_expect(A_CLEAR, 32'h0, '1, "STATUS_CLEAR");
-    reg_expect(A_COMMIT, 32'h0, '1, "COMMIT");
-    reg_expect(A_SNAPSHOT, 32'h0, '1, "SNAPSHOT");
+    for (int k = 0; k < word_count; k++) reg_expect(REG_STAGE + 16'(k), stage_shadow[k], '1, "STAGE read back");
+    reg_expect(REG_CLEAR, 32'h0, '1, "STATUS_CLEAR");
+    reg_expect(REG_COMMIT, 32'h0, '1, "COMMIT");
+    reg_expect(REG_SNAPSHOT, 32'h0, '1, "SNAPSHOT");
     reg_expect(16'h0004, 32'h0, '1, "unmapped 0004");
     reg_expect(16'h0007, 32'h0, '1, "unmapped 0007");
     reg_expect(16'h0012, 32'h0, '1, "unmapped 0012");
@@ -1861,13 +1834,13 @@ module belchen_enc_tb;
     reg_expect(16'h8101, 32'h0, '1, "unmapped 8101");
     reg_write(16'h0020, 32'hdead_beef);
     // messages for other nodes, responses and other operations pass unchanged
-    s = ring_post(2'd2, A_ID, 32'h1111_2222, 0, 2);
-    s = ring_post(2'd1, A_COMMIT, 32'h00ff_0005, 0, 0);
-    s = ring_post(2'd3, A_ID, 32'h3333_4444, 0, NODE_ID);
-    s = ring_post(2'd0, A_COMMIT, 32'h00ff_0006, 0, NODE_ID);
-    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0, 63);
+    s = ring_post(2'd2, REG_ID, 32'h1111_2222, 0, 2);
+    s = ring_post(2'd1, REG_COMMIT, 32'h00ff_0005, 0, 0);
+    s = ring_post(2'd3, REG_ID, 32'h3333_4444, 0, NODE_ID);
+    s = ring_post(2'd0, REG_COMMIT, 32'h00ff_0006, 0, NODE_ID);
+    s = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0, 63);
     ring_wait(s);
-    reg_expect(A_STATUS, 32'h0, 32'h3f, "STATUS after foreign messages");
+    reg_expect(REG_STATUS, 32'h0, 32'h3f, "STATUS after foreign messages");
 
     snapshot_check("during traffic");
 
@@ -1891,8 +1864,8 @@ module belchen_enc_tb;
 
     // port 3 held by its MAC while commits go to it and to other ports
     held_until = clk_cycle + 1200;
-    or_low_from[3] = clk_cycle;
-    or_low_until[3] = held_until;
+    stall_from[3] = clk_cycle;
+    stall_until[3] = held_until;
     wait_cycles(60);
     t0 = clk_cycle;
     write_template(8'h08, 11, make_template(1, 1, 1, rand64()));
@@ -1923,7 +1896,6 @@ module belchen_enc_tb;
     logic [255:0] e1, e2, c1;
     logic [31:0] data, old_value, new_value;
     longint s1, s2, lo, hi;
-    int d;
     watchdog_cycles = 60000;
     a = make_template(0, 1, 1, rand64());
     g = make_template(1, 0, 1, rand64());
@@ -1968,20 +1940,20 @@ module belchen_enc_tb;
     c1 = rand256();
     stage_write(c1, 8);
     commit_finish();
-    s1 = ring_post(2'd1, A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd22}, 0);
-    s2 = ring_post(2'd1, A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd23}, 0);
+    s1 = ring_post(2'd1, REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd22}, 0);
+    s2 = ring_post(2'd1, REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd23}, 0);
     ring_wait(s2);
-    for (int p = 0; p < port_count; p++) shadow_push(p, part_of(0, 22), c1, rs_clk[s1 % RQ] - 2);
-    pend_on = 1'b1;
-    pend_mask = 8'hff;
-    pend_part = part_of(0, 22);
+    for (int p = 0; p < port_count; p++) shadow_push(p, part_of(0, 22), c1, message_clk_cycle[s1 % MESSAGES] - 2);
+    pending_on = 1'b1;
+    pending_mask = 8'hff;
+    pending_part = part_of(0, 22);
     commit_finish();
-    reg_expect(A_STATUS, 32'h08, 32'h3f, "commit_dropped after a second commit");
-    reg_expect(A_STATUS, 32'h08, 32'h3f, "commit_dropped stays set");
-    reg_write(A_CLEAR, 32'h37);
-    reg_expect(A_STATUS, 32'h08, 32'h3f, "commit_dropped kept by a clear of other bits");
-    reg_write(A_CLEAR, 32'h08);
-    reg_expect(A_STATUS, 32'h00, 32'h3f, "commit_dropped cleared");
+    reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped after a second commit");
+    reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped stays set");
+    reg_write(REG_CLEAR, 32'h37);
+    reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped kept by a clear of other bits");
+    reg_write(REG_CLEAR, 32'h08);
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "commit_dropped cleared");
     for (int p = 0; p < port_count; p++) begin
       void'(send(p, p, 100, 22, 0));
       void'(send(p, p + 1, 100, 23, 0));
@@ -1999,22 +1971,22 @@ module belchen_enc_tb;
     commit_finish();
     for (int p = 0; p < port_count; p++) void'(send(p, p + 3, 150, 24, 0));
 
-    // a snapshot while one is pending is dropped; a counter read meanwhile gives the old or the new value
+    // a second snapshot request is dropped, and a counter read meanwhile gives either value
     for (int p = 0; p < port_count; p++)
-      for (int i = 0; i < 20; i++) void'(send(p, i % KINDS, urange(60, 300), 22, 0));
+      for (int i = 0; i < 20; i++) void'(send(p, i % KINDS, random_range(60, 300), 22, 0));
     snapshot_check("before the double request");
-    reg_read(A_COUNTER + 16'd0, old_value);
+    reg_read(REG_COUNTER + 16'd0, old_value);
     wait_cycles(50);
-    s1 = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
-    s2 = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
-    lo = ring_post(2'd2, A_COUNTER + 16'd0, 32'h0, 0);
+    s1 = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
+    s2 = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
+    lo = ring_post(2'd2, REG_COUNTER + 16'd0, 32'h0, 0);
     ring_wait(lo);
-    data = rs_resp[lo % RQ][31:0];
+    data = message_reply[lo % MESSAGES][31:0];
     wait_status_low(1, hi);
-    reg_expect(A_STATUS, 32'h10, 32'h3f, "snapshot_dropped after a second request");
-    reg_write(A_CLEAR, 32'h10);
-    reg_expect(A_STATUS, 32'h00, 32'h3f, "snapshot_dropped cleared");
-    reg_read(A_COUNTER + 16'd0, new_value);
+    reg_expect(REG_STATUS, 32'h10, 32'h3f, "snapshot_dropped after a second request");
+    reg_write(REG_CLEAR, 32'h10);
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "snapshot_dropped cleared");
+    reg_read(REG_COUNTER + 16'd0, new_value);
     if (data != old_value && data != new_value)
       fail($sformatf("counter read while a snapshot was pending gave %0d, neither the old %0d nor the new %0d", data, old_value, new_value));
     snapshot_check("after the double request");
@@ -2041,33 +2013,33 @@ module belchen_enc_tb;
       optset = 1;
       // gap inside a frame
       d = send(p, 0, 200, tunnel, optset);
-      d_gap_beat[d] = 3;
-      d_gap_len[d] = 2;
+      offer_gap_beat[d] = 3;
+      offer_gap_cycles[d] = 2;
       void'(send(p, 1, 100, tunnel, optset));
       d = send(p, 8, 100, tunnel, optset);
-      d_gap_beat[d] = 1;
-      d_gap_len[d] = 1;
+      offer_gap_beat[d] = 1;
+      offer_gap_cycles[d] = 1;
       void'(send(p, 2, 64, tunnel, optset));
       // end beat early
       d = send(p, 3, 300, tunnel, optset);
-      d_nbeats[d] = 5;
+      offer_beats[d] = 5;
       d = send(p, 9, 100, tunnel, optset);
-      d_nbeats[d] = 1;
+      offer_beats[d] = 1;
       void'(send(p, 4, 129, tunnel, optset));
       // end beat late, inside and beyond the window
       d = send(p, 5, 100, tunnel, optset);
-      d_nbeats[d] = 6;
+      offer_beats[d] = 6;
       void'(send(p, 6, 64, tunnel, optset));
       d = send(p, 7, 64, tunnel, optset);
-      d_nbeats[d] = 14;
+      offer_beats[d] = 14;
       void'(send(p, 10, 64, tunnel, optset));
       // in_len 0 and above 16265
       d = send(p, 11, 0, tunnel, optset);
       d = send(p, 12, 0, tunnel, optset);
-      d_nbeats[d] = 3;
+      offer_beats[d] = 3;
       void'(send(p, 13, 90, tunnel, optset));
       d = send(p, 14, 16383, tunnel, optset);
-      d_nbeats[d] = 2;
+      offer_beats[d] = 2;
       void'(send(p, 15, 65, tunnel, optset));
       if (p < 2) begin
         d = send(p, 16, 16266 + p * 100, tunnel, optset);
@@ -2075,17 +2047,17 @@ module belchen_enc_tb;
       end
       // start beat inside the window
       d = send(p, 18, 128, tunnel, optset);
-      d_start2[d] = 2;
+      offer_second_start[d] = 2;
       d = send(p, 19, 256, tunnel, optset);
-      d_start2[d] = 1;
+      offer_second_start[d] = 1;
       void'(send(p, 0, 70, tunnel, optset));
       // beats outside any frame
       d = send(p, 1, 96, tunnel, optset);
-      d_orphan[d] = 1'b1;
+      offer_orphan[d] = 1'b1;
       d = send(p, 2, 20, tunnel, optset);
-      d_orphan[d] = 1'b1;
+      offer_orphan[d] = 1'b1;
       d = send(p, 3, 150, tunnel, optset);
-      d_idle[d] = 3;
+      offer_idle[d] = 3;
       // runts
       void'(send(p, 0, 1, tunnel, optset));
       void'(send(p, 1, 14, tunnel, optset));
@@ -2105,7 +2077,6 @@ module belchen_enc_tb;
   task automatic test_reset_core();
     logic [511:0] t5, t6;
     logic [255:0] v2;
-    logic [31:0] data;
     longint e4;
     int first [PORTS];
     watchdog_cycles = 60000;
@@ -2128,49 +2099,49 @@ module belchen_enc_tb;
 
     // ports 6 and 7 are stalled by their MAC when the reset arrives
     for (int p = 6; p < 8; p++) begin
-      or_low_from[p] = clk_cycle + 1;
-      or_low_until[p] = clk_cycle + 90;
+      stall_from[p] = clk_cycle + 1;
+      stall_until[p] = clk_cycle + 90;
     end
     wait_cycles(30);
     v2 = rand256();
     fork
       core_reset_pulse(450);
       begin
-        wait (cr_e0 < 0 && cr_f0 > 0 && clk_cycle > cr_f0 + 2);
+        wait (core_e0 < 0 && core_f0 > 0 && clk_cycle > core_f0 + 2);
         all_auto(1'b0);
         drop_unstarted();
         for (int p = 4; p < port_count; p++) first[p] = send(p, p, 200, 1, 0);
         repeat (6) @(posedge ring_clk);
-        reg_expect(A_STATUS, 32'h04, 32'h3f, "core_reset during core reset");
+        reg_expect(REG_STATUS, 32'h04, 32'h3f, "core_reset during core reset");
         stage_write(v2, 8);
         stage_readback(v2, "STAGE written during core reset");
-        s_commit_refused(6);
-        reg_expect(A_STATUS, 32'h24, 32'h3f, "refused commit during core reset");
-        reg_write(A_SNAPSHOT, 32'h1);
-        reg_expect(A_STATUS, 32'h24, 32'h3f, "refused snapshot during core reset");
-        reg_write(A_CLEAR, 32'h20);
-        reg_expect(A_STATUS, 32'h04, 32'h3f, "refused cleared during core reset");
-        reg_write(A_SNAPSHOT, 32'h1);
-        reg_expect(A_STATUS, 32'h24, 32'h3f, "refused snapshot during core reset");
-        if (cr_e0 >= 0) fail("bench: ring checks ran past the core reset");
+        commit_refused(6);
+        reg_expect(REG_STATUS, 32'h24, 32'h3f, "refused commit during core reset");
+        reg_write(REG_SNAPSHOT, 32'h1);
+        reg_expect(REG_STATUS, 32'h24, 32'h3f, "refused snapshot during core reset");
+        reg_write(REG_CLEAR, 32'h20);
+        reg_expect(REG_STATUS, 32'h04, 32'h3f, "refused cleared during core reset");
+        reg_write(REG_SNAPSHOT, 32'h1);
+        reg_expect(REG_STATUS, 32'h24, 32'h3f, "refused snapshot during core reset");
+        if (core_e0 >= 0) fail("bench: ring checks ran past the core reset");
       end
     join
-    while (cr_e0 < 0) @(posedge clk);
-    e4 = cr_e0 + 4;
+    while (core_e0 < 0) @(posedge clk);
+    e4 = core_e0 + 4;
     for (int p = 0; p < 4; p++) begin
       first[p] = send(p, p, 200, 2, 1);
-      d_min[first[p]] = e4;
+      offer_earliest[first[p]] = e4;
     end
     wait_quiet(3000);
     for (int p = 0; p < port_count; p++) begin
-      if (!d_sent[first[p]] || d_tin[first[p]] != e4)
-        fail($sformatf("port %0d: first start beat after the core reset taken at %0d, expected %0d (e0 %0d)", p, d_tin[first[p]], e4, cr_e0));
+      if (!offer_sent[first[p]] || offer_taken[first[p]] != e4)
+        fail($sformatf("port %0d: first start beat after the core reset taken at %0d, expected %0d (e0 %0d)", p, offer_taken[first[p]], e4, core_e0));
     end
-    $display("core reset f0 %0d e0 %0d: first start beats taken at %0d on every port", cr_f0, cr_e0, e4);
+    $display("core reset f0 %0d e0 %0d: first start beats taken at %0d on every port", core_f0, core_e0, e4);
     wait_core_ready();
-    reg_expect(A_STATUS, 32'h20, 32'h3f, "refused kept after core reset");
-    reg_write(A_CLEAR, 32'h20);
-    reg_expect(A_STATUS, 32'h00, 32'h3f, "STATUS after clear");
+    reg_expect(REG_STATUS, 32'h20, 32'h3f, "refused kept after core reset");
+    reg_write(REG_CLEAR, 32'h20);
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "STATUS after clear");
     stage_readback(v2, "STAGE kept through core reset");
     snapshot_check("after core reset");
 
@@ -2191,13 +2162,12 @@ module belchen_enc_tb;
   endtask
 
   // A commit of the staging words to template index half 0, expected to be refused.
-  task automatic s_commit_refused(input int index);
-    reg_write(A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'(index)});
+  task automatic commit_refused(input int index);
+    reg_write(REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'(index)});
   endtask
 
   // RING RESET
   task automatic test_reset_ring();
-    logic [31:0] data;
     logic [31:0] expect_stage [8];
     longint first_cycle, f0, e0, s;
     longint seqs [32];
@@ -2220,15 +2190,15 @@ module belchen_enc_tb;
 
     // sticky and pending state before the reset
     stage_write(rand256(), 8);
-    s = ring_post(2'd1, A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd9}, 0);
-    s = ring_post(2'd1, A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd1, 8'd9}, 0);
+    s = ring_post(2'd1, REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'd9}, 0);
+    s = ring_post(2'd1, REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd1, 8'd9}, 0);
     ring_wait(s);
     wait_status_low(0, s);
-    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
-    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
+    s = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
+    s = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
     ring_wait(s);
     wait_status_low(1, s);
-    reg_expect(A_STATUS, 32'h18, 32'h3f, "sticky bits before the ring reset");
+    reg_expect(REG_STATUS, 32'h18, 32'h3f, "sticky bits before the ring reset");
     stage_write(rand256(), 8);
 
     // a message in every ring cycle around the reset
@@ -2237,9 +2207,9 @@ module belchen_enc_tb;
     e0 = f0 + 8;
     for (int i = 0; i < 24; i++) begin
       if (first_cycle + i == e0 + 1 || (i % 3) != 0)
-        seqs[i] = ring_post(2'd1, A_STAGE + 16'((first_cycle + i) % 8), {16'hc0de, 16'(first_cycle + i)}, first_cycle + i);
+        seqs[i] = ring_post(2'd1, REG_STAGE + 16'((first_cycle + i) % 8), {16'hc0de, 16'(first_cycle + i)}, first_cycle + i);
       else
-        seqs[i] = ring_post(2'd2, A_ID, 32'h0, first_cycle + i);
+        seqs[i] = ring_post(2'd2, REG_ID, 32'h0, first_cycle + i);
     end
     while (ring_cycle < first_cycle + 3) @(posedge ring_clk);
     #(1.3);
@@ -2248,27 +2218,27 @@ module belchen_enc_tb;
     #(1.3);
     ring_rst_n = 1'b1;
     ring_wait(seqs[23]);
-    if (rr_f0 != f0 || rr_e0 != e0) fail($sformatf("bench: ring reset at f0 %0d e0 %0d, planned %0d %0d", rr_f0, rr_e0, f0, e0));
+    if (ring_f0 != f0 || ring_e0 != e0) fail($sformatf("bench: ring reset at f0 %0d e0 %0d, planned %0d %0d", ring_f0, ring_e0, f0, e0));
     for (int k = 0; k < 8; k++) expect_stage[k] = '0;
     for (int i = 0; i < 24; i++) begin
       s = seqs[i];
-      if (rs_ring[s % RQ] + 1 >= e0 + 2 && rs_lost[s % RQ])
-        fail($sformatf("ring: message sampled at e%0d after the ring reset was not handled", rs_ring[s % RQ] + 1 - e0));
-      if (rs_ring[s % RQ] + 1 >= e0 + 2 && rq_msg[s % RQ][63:62] == 2'd1)
-        expect_stage[rq_msg[s % RQ][34:32]] = rq_msg[s % RQ][31:0];
-      if (rs_ring[s % RQ] + 1 >= e0 + 2 && rq_msg[s % RQ][63:62] == 2'd2 && rs_resp[s % RQ][31:0] != 32'h4245_4e43)
+      if (message_ring_cycle[s % MESSAGES] + 1 >= e0 + 2 && message_lost[s % MESSAGES])
+        fail($sformatf("ring: message sampled at e%0d after the ring reset was not handled", message_ring_cycle[s % MESSAGES] + 1 - e0));
+      if (message_ring_cycle[s % MESSAGES] + 1 >= e0 + 2 && message[s % MESSAGES][63:62] == 2'd1)
+        expect_stage[message[s % MESSAGES][34:32]] = message[s % MESSAGES][31:0];
+      if (message_ring_cycle[s % MESSAGES] + 1 >= e0 + 2 && message[s % MESSAGES][63:62] == 2'd2 && message_reply[s % MESSAGES][31:0] != 32'h4245_4e43)
         fail("ring: ID read after the ring reset answered wrongly");
-      if (rs_ring[s % RQ] + 1 >= f0 + 1 && rs_ring[s % RQ] + 1 <= e0 + 1 && !rs_lost[s % RQ])
-        fail($sformatf("ring: message sampled at ring edge %0d inside the reset was handled", rs_ring[s % RQ] + 1));
+      if (message_ring_cycle[s % MESSAGES] + 1 >= f0 + 1 && message_ring_cycle[s % MESSAGES] + 1 <= e0 + 1 && !message_lost[s % MESSAGES])
+        fail($sformatf("ring: message sampled at ring edge %0d inside the reset was handled", message_ring_cycle[s % MESSAGES] + 1));
     end
-    $display("ring reset f0 %0d e0 %0d: %0d messages dropped", rr_f0, rr_e0, ring_lost_count);
+    $display("ring reset f0 %0d e0 %0d: %0d messages dropped", ring_f0, ring_e0, ring_lost_count);
     for (int k = 0; k < word_count; k++) begin
-      reg_expect(A_STAGE + 16'(k), expect_stage[k], '1, "STAGE after ring reset");
+      reg_expect(REG_STAGE + 16'(k), expect_stage[k], '1, "STAGE after ring reset");
       stage_shadow[k] = expect_stage[k];
       stage_known[k] = 1'b1;
     end
-    reg_expect(A_STATUS, 32'h00, 32'h3f, "STATUS cleared by ring reset");
-    pend_on = 1'b0;
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "STATUS cleared by ring reset");
+    pending_on = 1'b0;
 
     // the next commit works, and the snapshot was not disturbed
     commit(8'hff, 0, 7, rand256());
@@ -2281,14 +2251,14 @@ module belchen_enc_tb;
   endtask
 
   // BOTH RESETS
-  localparam int T_SWEEP = 30;                   // template under the interrupted commit
-  localparam int T_SENTRY = 31;
+  localparam int TEMPLATE_SWEPT = 30;                   // template under the interrupted commit
+  localparam int TEMPLATE_SENTRY = 31;
 
   task automatic drop_unstarted();
     for (int p = 0; p < port_count; p++)
-      if (drv_d[p] >= 0 && drv_b[p] == 0) begin
-        d_aborted[drv_d[p]] = 1'b1;
-        drv_d[p] = -1;
+      if (driver_offer[p] >= 0 && driver_beat[p] == 0) begin
+        offer_aborted[driver_offer[p]] = 1'b1;
+        driver_offer[p] = -1;
       end
   endtask
 
@@ -2315,29 +2285,29 @@ module belchen_enc_tb;
   task automatic after_reset(input int kind);
     logic [31:0] data;
     if (kind != 0) begin
-      while (rr_e0 < 0 || ring_cycle < rr_e0 + 1) @(posedge ring_clk);
+      while (ring_e0 < 0 || ring_cycle < ring_e0 + 1) @(posedge ring_clk);
       for (int k = 0; k < word_count; k++) begin
         stage_shadow[k] = '0;
         stage_known[k] = 1'b1;
       end
     end
-    pend_on = 1'b0;
+    pending_on = 1'b0;
     for (int i = 0; i < 100; i++) begin
-      reg_read(A_STATUS, data);
+      reg_read(REG_STATUS, data);
       if (data[1:0] != 2'b00)
         fail($sformatf("STATUS %08x after reset: a pending flag survived the reset", data));
       if (!data[2]) break;
     end
     if (data[2]) fail("core_reset stays set");
-    reg_write(A_CLEAR, 32'h38);
+    reg_write(REG_CLEAR, 32'h38);
   endtask
 
   // Frames on every port that read the swept entry and the sentries.
   task automatic probe_tables(input int limit);
     int last [PORTS];
     for (int p = 0; p < port_count; p++) begin
-      void'(send(p, p, 70, T_SWEEP, 0));
-      void'(send(p, p + 1, 70, T_SENTRY, 0));
+      void'(send(p, p, 70, TEMPLATE_SWEPT, 0));
+      void'(send(p, p + 1, 70, TEMPLATE_SENTRY, 0));
       last[p] = send(p, p + 2, 40, 0, 0);
     end
     for (int p = 0; p < port_count; p++) wait_sent(last[p], limit);
@@ -2345,49 +2315,50 @@ module belchen_enc_tb;
   endtask
 
   task automatic random_activity();
-    int n;
-    logic [31:0] data;
-    n = urange(0, 3);
-    for (int i = 0; i < n; i++) commit(8'(rand64()), urange(0, 1), urange(40, 47), rand256());
-    n = urange(0, 3);
-    for (int i = 0; i < n; i++) reg_read(A_STAGE + 16'(urange(0, 7)), data);
-    if (urange(0, 1) == 1) commit_finish();
+    int n, k;
+    n = random_range(0, 3);
+    for (int i = 0; i < n; i++) commit(8'(rand64()), random_range(0, 1), random_range(40, 47), rand256());
+    n = random_range(0, 3);
+    for (int i = 0; i < n; i++) begin
+      k = random_range(0, 7);
+      if (stage_known[k]) reg_expect(REG_STAGE + 16'(k), stage_shadow[k], '1, "STAGE between resets");
+    end
+    if (random_range(0, 1) == 1) commit_finish();
   endtask
 
   task automatic test_reset_both();
     longint s, t_send, t_done, span_ring, span_clk;
     logic [255:0] w;
-    logic [31:0] data;
-    int kinds_run, iterations;
+    int iterations;
     watchdog_cycles = 150000;
     write_template(8'hff, 0, make_template(0, 0, 1, rand64()));
-    write_template(8'hff, T_SENTRY, make_template(1, 1, 0, rand64()));
-    write_template(8'hff, T_SWEEP, make_template(0, 1, 1, rand64()));
+    write_template(8'hff, TEMPLATE_SENTRY, make_template(1, 1, 0, rand64()));
+    write_template(8'hff, TEMPLATE_SWEPT, make_template(0, 1, 1, rand64()));
     write_optset(8'hff, 0, rand512(), 2);
     commit_finish();
     auto_ntunnels = 2;
     auto_tunnels[0] = 0;
-    auto_tunnels[1] = T_SENTRY;
+    auto_tunnels[1] = TEMPLATE_SENTRY;
     auto_maxlen = 200;
     auto_maxidle = 10;
     for (int p = 0; p < port_count; p++) begin
-      or_mode[p] = 1;
-      or_permille[p] = 10 * p;
+      stall_mode[p] = 1;
+      stall_permille[p] = 10 * p;
     end
     all_auto(1'b1);
     wait_cycles(200);
 
     // length of each crossing, from the request's message to the pending flag seen low
     w = rand256();
-    commit(8'hff, 0, T_SWEEP, w);
-    t_send = rs_clk[(rq_tail - 1) % RQ];
+    commit(8'hff, 0, TEMPLATE_SWEPT, w);
+    t_send = message_clk_cycle[(message_tail - 1) % MESSAGES];
     commit_finish();
     span_clk = commit_seen - t_send;
-    s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
+    s = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
     ring_wait(s);
     wait_status_low(1, t_done);
-    $display("commit seen done %0d and snapshot %0d clk cycles after the request", span_clk, t_done - rs_clk[s % RQ]);
-    if (seed % 2 == 0) span_clk = t_done - rs_clk[s % RQ];
+    $display("commit seen done %0d and snapshot %0d clk cycles after the request", span_clk, t_done - message_clk_cycle[s % MESSAGES]);
+    if (seed % 2 == 0) span_clk = t_done - message_clk_cycle[s % MESSAGES];
     span_clk = span_clk + 4;
     span_ring = longint'(real'(span_clk) * period_ns / 5.0) + 3;
     $display("resets swept over %0d clk and %0d ring cycles", span_clk, span_ring);
@@ -2401,24 +2372,24 @@ module belchen_enc_tb;
           w = rand256();
           stage_write(w, 8);
           commit_finish();
-          s = ring_post(2'd1, A_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'(T_SWEEP)}, 0);
-          while (!rs_sent[s % RQ]) @(posedge ring_clk);
-          for (int p = 0; p < port_count; p++) shadow_push(p, part_of(0, T_SWEEP), w, rs_clk[s % RQ] - 2);
+          s = ring_post(2'd1, REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'(TEMPLATE_SWEPT)}, 0);
+          while (!message_sent[s % MESSAGES]) @(posedge ring_clk);
+          for (int p = 0; p < port_count; p++) shadow_push(p, part_of(0, TEMPLATE_SWEPT), w, message_clk_cycle[s % MESSAGES] - 2);
           reset_at(kind, offset);
         end else begin
           // snapshot crossing
           wait_status_low(1, t_done);
-          s = ring_post(2'd1, A_SNAPSHOT, 32'h0, 0);
-          while (!rs_sent[s % RQ]) @(posedge ring_clk);
+          s = ring_post(2'd1, REG_SNAPSHOT, 32'h0, 0);
+          while (!message_sent[s % MESSAGES]) @(posedge ring_clk);
           reset_at(kind, offset);
         end
         ring_wait(s);
         if (kind != 1)
-          while (cr_e0 < 0 || clk_cycle < cr_e0 + 5) @(posedge clk);
+          while (core_e0 < 0 || clk_cycle < core_e0 + 5) @(posedge clk);
         after_reset(kind);
         probe_tables(400);
         w = rand256();
-        commit(8'hff, 0, T_SWEEP, w);
+        commit(8'hff, 0, TEMPLATE_SWEPT, w);
         commit_finish();
         probe_tables(400);
         if (seed % 2 == 0) snapshot_check($sformatf("after reset kind %0d offset %0d", kind, offset));
@@ -2427,7 +2398,7 @@ module belchen_enc_tb;
     end
     $display("%0d resets swept over the %0s crossing", iterations, (seed % 2 == 1) ? "commit" : "snapshot");
     all_auto(1'b0);
-    for (int p = 0; p < port_count; p++) or_mode[p] = 0;
+    for (int p = 0; p < port_count; p++) stall_mode[p] = 0;
     wait_quiet(4000);
     snapshot_check("end of run");
   endtask
@@ -2445,19 +2416,19 @@ module belchen_enc_tb;
       return;
     end
     $fclose(fd);
-    for (int i = 0; i < VMAX; i++) vec[i] = 32'hxxxx_xxxx;
-    $readmemh(path, vec);
-    if (vec[0] !== 32'hbe1c_0001) begin
-      fail($sformatf("vector file magic %08x", vec[0]));
+    for (int i = 0; i < VECTOR_WORDS; i++) vector_word[i] = 32'hxxxx_xxxx;
+    $readmemh(path, vector_word);
+    if (vector_word[0] !== 32'hbe1c_0001) begin
+      fail($sformatf("vector file magic %08x", vector_word[0]));
       return;
     end
-    writes = int'(vec[1]);
+    writes = int'(vector_word[1]);
     at = 2;
     for (int i = 0; i < writes; i++) begin
-      port = int'(vec[at]);
-      target = int'(vec[at + 1]);
-      index = int'(vec[at + 2]);
-      for (int k = 0; k < 8; k++) data[32*k +: 32] = vec[at + 3 + k];
+      port = int'(vector_word[at]);
+      target = int'(vector_word[at + 1]);
+      index = int'(vector_word[at + 2]);
+      for (int k = 0; k < 8; k++) data[32*k +: 32] = vector_word[at + 3 + k];
       if (port < 0 || port >= PORTS || target > 3 || index > 255) begin
         fail($sformatf("vector write %0d malformed", i));
         return;
@@ -2466,27 +2437,27 @@ module belchen_enc_tb;
       at += 11;
     end
     commit_finish();
-    frames = int'(vec[at]);
+    frames = int'(vector_word[at]);
     at++;
     expected = 0;
     for (int i = 0; i < frames; i++) begin
-      port = int'(vec[at]);
-      len = int'(vec[at + 1]);
-      if (port < 0 || port >= PORTS || len > 16383 || at + 4 >= VMAX) begin
+      port = int'(vector_word[at]);
+      len = int'(vector_word[at + 1]);
+      if (port < 0 || port >= PORTS || len > 16383 || at + 4 >= VECTOR_WORDS) begin
         fail($sformatf("vector frame %0d malformed", i));
         return;
       end
-      d = new_frame(port, len, int'(vec[at + 2]), int'(vec[at + 3]), '0);
-      d_vec[d] = at + 4;
+      d = new_frame(port, len, int'(vector_word[at + 2]), int'(vector_word[at + 3]), '0);
+      offer_vector[d] = at + 4;
       at += 4 + 8 * ((len + 31) / 32);
-      d_vexp[d] = at;
-      olen = int'(vec[at]);
+      offer_expect[d] = at;
+      olen = int'(vector_word[at]);
       at += 1 + 8 * ((olen + 31) / 32);
       if (len != 0 && len <= 16265) expected++;
       enqueue(d);
     end
-    if (vec[at] !== 32'he0d0_e0d0) begin
-      fail($sformatf("vector file end mark missing at word %0d (%08x)", at, vec[at]));
+    if (vector_word[at] !== 32'he0d0_e0d0) begin
+      fail($sformatf("vector file end mark missing at word %0d (%08x)", at, vector_word[at]));
       return;
     end
     $display("vector file: %0d table writes, %0d frames", writes, frames);
@@ -2505,12 +2476,12 @@ module belchen_enc_tb;
     finishing = 1'b0;
     started = 1'b0;
     every_port = 1'b1;
-    rng = 64'h1234_5678_9abc_def1;
+    random_state = 64'h1234_5678_9abc_def1;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    rng = rng ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
     for (int i = 0; i < 8; i++) void'(rand64());
     watchdog_cycles = 200000;
     delay_depth = 9;
@@ -2519,25 +2490,25 @@ module belchen_enc_tb;
     probe_b_checked = 0;
     open_frames = 0;
     windows_checked = 0;
-    d_next = 0;
-    r_next_free = 0;
+    offer_next = 0;
+    frame_free = 0;
     commits_done = 0;
-    pend_on = 1'b0;
+    pending_on = 1'b0;
     commit_seen = 0;
-    rq_head = 0;
-    rq_tail = 0;
-    ring_on = 1'b0;
+    message_head = 0;
+    message_tail = 0;
+    ring_checking = 1'b0;
     ring_lost_count = 0;
-    rr_f0 = -1;
-    rr_e0 = -1;
-    ring_rst_seen = 1'b1;
-    cr_f0 = -1;
-    cr_e0 = -1;
-    cr_first = 1'b1;
-    rst_seen = 1'b1;
-    sb_on = 1'b0;
-    nx_ring_valid = 1'b0;
-    nx_ring_data = '0;
+    ring_f0 = -1;
+    ring_e0 = -1;
+    ring_pin = 1'b1;
+    core_f0 = -1;
+    core_e0 = -1;
+    core_first = 1'b1;
+    core_pin = 1'b1;
+    checking = 1'b0;
+    next_ring_valid = 1'b0;
+    next_ring_data = '0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     scan_en = 1'b0;
@@ -2554,72 +2525,71 @@ module belchen_enc_tb;
     in_tunnel = '0;
     in_optset = '0;
     out_ready = '1;
-    or_next = '1;
-    nx_valid = '0;
-    nx_start = '0;
-    nx_end = '0;
+    ready_next = '1;
+    next_valid = '0;
+    next_start = '0;
+    next_end = '0;
     auto_ntunnels = 1;
     auto_maxlen = 300;
     auto_maxidle = 6;
     auto_optset = 0;
     for (int i = 0; i < 4; i++) auto_tunnels[i] = 0;
     for (int i = 0; i < 8; i++) begin
-      rx_seq[i] = -1;
+      message_due[i] = -1;
       stage_shadow[i] = '0;
       stage_known[i] = 1'b0;
     end
     for (int i = 0; i < 32; i++) begin
-      rlow[i] = 1'b0;
+      ring_low[i] = 1'b0;
       count[i] = '0;
     end
-    for (int i = 0; i < 64; i++) event_flag[i] = 1'b0;
-    for (int i = 0; i < HS; i++) hist_cycle[i] = -1;
+    for (int i = 0; i < HISTORY; i++) count_cycle[i] = -1;
     for (int p = 0; p < PORTS; p++) begin
-      dq_head[p] = 0;
-      dq_tail[p] = 0;
-      oq_head[p] = 0;
-      oq_tail[p] = 0;
-      i_rec[p] = -1;
-      i_slot[p] = 0;
-      i_write[p] = 0;
-      i_last[p] = -1;
+      offer_head_index[p] = 0;
+      offer_tail_index[p] = 0;
+      expect_head[p] = 0;
+      expect_tail[p] = 0;
+      input_frame[p] = -1;
+      input_slot[p] = 0;
+      input_write[p] = 0;
+      input_last[p] = -1;
       end_check[p] = -1;
-      o_active[p] = 1'b0;
-      o_rec[p] = -1;
-      o_beat[p] = 0;
-      o_bad[p] = 1'b0;
-      o_ncand[p] = 0;
-      o_mask[p] = '0;
-      o_hold[p] = 1'b0;
+      output_active[p] = 1'b0;
+      output_frame[p] = -1;
+      output_beat[p] = 0;
+      output_failed[p] = 1'b0;
+      candidate_count[p] = 0;
+      candidate_mask[p] = '0;
+      held[p] = 1'b0;
       frames_checked[p] = 0;
       frames_dropped[p] = 0;
       out_bytes[p] = 0;
       out_frames[p] = 0;
       first_in[p] = -1;
       last_out[p] = -1;
-      or_mode[p] = 0;
-      or_permille[p] = 0;
-      or_burst_max[p] = 1;
-      or_burst_left[p] = 0;
-      or_low_from[p] = 0;
-      or_low_until[p] = 0;
-      or_probe_at[p] = -1;
+      stall_mode[p] = 0;
+      stall_permille[p] = 0;
+      stall_burst_max[p] = 1;
+      stall_burst_left[p] = 0;
+      stall_from[p] = 0;
+      stall_until[p] = 0;
+      stall_probe_at[p] = -1;
       auto_on[p] = 1'b0;
-      drv_d[p] = -1;
-      drv_b[p] = 0;
-      drv_gap[p] = 0;
-      drv_wait[p] = 0;
-      drv_on[p] = 1'b0;
-      nx_data[p] = '0;
-      nx_empty[p] = '0;
-      nx_len[p] = '0;
-      nx_tunnel[p] = '0;
-      nx_optset[p] = '0;
+      driver_offer[p] = -1;
+      driver_beat[p] = 0;
+      driver_gap[p] = 0;
+      driver_wait[p] = 0;
+      driver_on[p] = 1'b0;
+      next_data[p] = '0;
+      next_empty[p] = '0;
+      next_len[p] = '0;
+      next_tunnel[p] = '0;
+      next_optset[p] = '0;
       low_total[p] = 0;
-      for (int i = 0; i < HS; i++) low_hist[p][i] = 0;
-      for (int i = 0; i < PARTS; i++) sh_n[p][i] = 0;
+      for (int i = 0; i < HISTORY; i++) low_history[p][i] = 0;
+      for (int i = 0; i < PARTS; i++) table_versions[p][i] = 0;
     end
-    if (crc32({280'd0, 40'h3938373635, 32'h34333231}, 9) != 32'hcbf4_3926) fail("bench: CRC-32 reference");
+    if (crc32({248'd0, 40'h3938373635, 32'h34333231}, 9) != 32'hcbf4_3926) fail("bench: CRC-32 reference");
     started = 1'b1;
     start_run();
     case (test_name)
