@@ -125,8 +125,10 @@ free_scan_enable
 # CLOCK SLEW
 # The builder leaves some leaves with long wires or many gates, up to 80 ps
 # at SS. The driver of every clock net with a pin over 55 ps is upsized one
-# step. Where it is already the largest, the pins over the target get a
-# buffer of their own at their centre.
+# step. Where it is already the largest and the pins are registers' clock
+# pins, those pins get a buffer of their own at their centre. Higher nets
+# are left as they are, since a buffer there would delay every register
+# below.
 set slew_target 55
 set size_ladder {
     BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24
@@ -156,6 +158,15 @@ for {set round 0} {$round < 4} {incr round} {
             incr changed
             continue
         }
+        set leaf 1
+        foreach iterm $loads {
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
         set x 0
         set y 0
         set pins {}
@@ -163,7 +174,7 @@ for {set round 0} {$round < 4} {incr round} {
             lassign [inst_center [$iterm getInst]] load_x load_y
             set x [expr {$x + $load_x}]
             set y [expr {$y + $load_y}]
-            lappend pins [sta::db_pin_to_sta $iterm]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         set count [llength $loads]
         insert_buffer -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
@@ -185,6 +196,10 @@ report_cts -out_file $report_dir/4_cts_tree.txt
 report_stage 4_cts_tree
 
 # TIMING REPAIR
+# Scan enable reaches every flip-flop and gate. Placement left it unbuffered
+# under case analysis, and freed here it gets its buffer tree before the
+# router sees it as one net of over 7,000 pins.
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
