@@ -1443,7 +1443,7 @@ module belchen_enc_tb;
     wait_status_low(1, hi);
     s = ring_post(2'd1, REG_SNAPSHOT, 32'(rand64()), 0);
     ring_wait(s);
-    lo = message_clk_cycle[s % MESSAGES] - 2;
+    lo = message_clk_cycle[s % MESSAGES];
     wait_status_low(1, hi);
     for (int i = 0; i < 64; i++) reads[i] = ring_post(2'd2, REG_COUNTER + 16'(i), 32'(rand64()), 0);
     ring_wait(reads[63]);
@@ -1466,8 +1466,8 @@ module belchen_enc_tb;
         if (count_history[hi % HISTORY][i] !== value[i])
           $display("  port %0d counter %0d: read %0d, bench %0d at cycle %0d", i / 4, i % 4, value[i], count_history[hi % HISTORY][i], hi);
     end else begin
-      $display("snapshot %s: counters match cycle %0d (request sent at %0d, done seen at %0d); port 0 frames in/out %0d/%0d",
-               what, found, lo + 2, hi, value[0], value[2]);
+      $display("snapshot %s: counters match cycle %0d (request sent at %0d, done seen at %0d), port 0 frames in and out %0d and %0d",
+               what, found, lo, hi, value[0], value[2]);
     end
   endtask
 
@@ -1863,7 +1863,7 @@ module belchen_enc_tb;
     snapshot_check("after table writes");
 
     // port 3 held by its MAC while commits go to it and to other ports
-    held_until = clk_cycle + 1200;
+    held_until = clk_cycle + 2200;
     stall_from[3] = clk_cycle;
     stall_until[3] = held_until;
     wait_cycles(60);
@@ -1882,7 +1882,11 @@ module belchen_enc_tb;
     end
     void'(send(3, 6, 150, 11, 6));
     void'(send(3, 7, 64, 11, 5));
-    while (clk_cycle < held_until) begin
+    while (clk_cycle < held_until - 500) begin
+      for (int p = 0; p < port_count; p++)
+        if (p != 3)
+          for (int i = 0; i < 6; i++) void'(send(p, i, random_range(60, 400), random_range(1, 2), 2));
+      wait_cycles(20);
       snapshot_check("port 3 held, others moving");
       wait_cycles(100);
     end
