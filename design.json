@@ -20,19 +20,45 @@
     "rtl/enc_aligner.v",
     "rtl/enc_clock_gate.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "belchen_enc_tb",
-    "files": ["tb/belchen_enc_tb.sv"],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
-    "seconds": 5,
+    "files": [
+      "tb/belchen_enc_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=headers",
@@ -44,21 +70,38 @@
       "+test=reset_ring",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
+      "+test=reset_both +seed=3",
       "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/enc_model.py",
   "macros": [
-    {"name": "enc_port"},
-    {"name": "fakeram_256x128", "model": "rtl/models/fakeram_256x128.v"},
-    {"name": "fakeram7_64x256", "model": "rtl/models/fakeram7_64x256.v"}
+    {
+      "name": "enc_port"
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "rtl/models/fakeram7_64x256.v"
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/belchen_enc/setup.tcl",
-    "sdc": ["constraints/belchen_enc.func.sdc"]
+    "sdc": [
+      "constraints/belchen_enc.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_line_rate_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_line_rate_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

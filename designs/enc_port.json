@@ -13,9 +13,21 @@
     "rtl/enc_aligner.v",
     "rtl/enc_clock_gate.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "belchen_enc_tb",
     "files": [
@@ -28,10 +40,14 @@
       "rtl/enc_reset_sync.v",
       "tb/belchen_enc_tb.sv"
     ],
-    "inc": ["rtl"],
+    "inc": [
+      "rtl"
+    ],
     "instance": "dut.u_port0",
-    "data": ["tests/cases"],
-    "seconds": 5,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=headers",
@@ -43,20 +59,35 @@
       "+test=reset_ring",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
+      "+test=reset_both +seed=3",
       "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/enc_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "rtl/models/fakeram_256x128.v"},
-    {"name": "fakeram7_64x256", "model": "rtl/models/fakeram7_64x256.v"}
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "rtl/models/fakeram7_64x256.v"
+    }
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/enc_port/setup.tcl",
-    "sdc": ["constraints/enc_port.func.sdc"]
+    "sdc": [
+      "constraints/enc_port.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_line_rate_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_line_rate_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
