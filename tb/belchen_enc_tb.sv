@@ -164,7 +164,6 @@ module belchen_enc_tb;
 
   // REFERENCE FUNCTIONS
   function automatic logic [31:0] crc32(input logic [319:0] bytes, input int count);
-    /* verilator no_inline_task */
     logic [31:0] c;
     c = 32'hffff_ffff;
     for (int i = 0; i < count; i++) begin
@@ -180,7 +179,6 @@ module belchen_enc_tb;
   endfunction
 
   function automatic logic [319:0] make_key(input logic [511:0] f);
-    /* verilator no_inline_task */
     logic [319:0] k;
     logic [15:0] ether;
     logic [7:0] proto;
@@ -217,7 +215,6 @@ module belchen_enc_tb;
   endfunction
 
   function automatic logic [15:0] flow_fold(input logic [511:0] first64);
-    /* verilator no_inline_task */
     logic [31:0] c;
     c = crc32(make_key(first64), 40);
     return c[31:16] ^ c[15:0];
@@ -227,7 +224,6 @@ module belchen_enc_tb;
   function automatic void build_header(input logic [511:0] t, input logic [511:0] o, input logic [4:0] wraw,
                                        input int len, input logic [15:0] fold,
                                        output logic [1023:0] h, output int hl);
-    /* verilator no_inline_task */
     logic geneve, vlan, id_hash;
     int b, ip, udp_at, tun_at, w, olen;
     logic [15:0] udp_len, ip_len, port;
@@ -274,7 +270,6 @@ module belchen_enc_tb;
 
   // TEMPLATES AND INNER FRAMES
   function automatic logic [511:0] seeded512(input longint unsigned start);
-    /* verilator no_inline_task */
     logic [511:0] x;
     longint unsigned r;
     r = start | 64'h1;
@@ -288,7 +283,6 @@ module belchen_enc_tb;
   endfunction
 
   function automatic logic [511:0] make_template(input bit geneve, input bit vlan, input bit id_hash, input longint unsigned start);
-    /* verilator no_inline_task */
     logic [511:0] t;
     int ip, udp_at, tun_at;
     t = seeded512(start);
@@ -328,7 +322,6 @@ module belchen_enc_tb;
   // 12 tagged IPv4 UDP, 13 tagged IPv6 TCP, 14 ARP, 15 tagged non-IP, 16 two tags, 17 IPv4 DF,
   // 18 IPv4 GRE, 19 IPv6 SCTP.
   function automatic logic [511:0] make_inner(input int kind, input longint unsigned start);
-    /* verilator no_inline_task */
     logic [511:0] f;
     int nh, ether_at;
     logic [7:0] proto;
@@ -391,7 +384,6 @@ module belchen_enc_tb;
   endfunction
 
   function automatic logic [7:0] body_byte(input int unsigned uid, input int unsigned i);
-    /* verilator no_inline_task */
     logic [31:0] x;
     x = (uid * 32'h9e37_79b1) ^ (i * 32'h85eb_ca77) ^ 32'h1b87_3593;
     x = x ^ (x >> 15);
