@@ -74,7 +74,7 @@ The last column names the bench run, own make target or flow run that covers the
    * - S2
      - The plan rotated the option macros by 90 degrees, which a FinFET process cannot build; placement, DRC and LVS on abstracts would not show it.
      - high
-     - Macros are placed in R0, MY, MX or R180 only; the option macros stand upright at the south end of each column and the partition height follows from the column (221.4 um).
+     - Macros are placed in R0, MY, MX or R180 only. The option macros stand upright side by side above the south strip, between the template columns, so that the partition is 202 um tall and the top keeps its 5:1 outline.
      - ``check-floorplan`` (orientation), partition floorplan run
    * - S3
      - A port whose link is down freezes with a start beat in c0; if the table port counted as busy, ``cfg_free`` stays low, the single commit hold register stays pending and no port's tables can be changed.
@@ -91,3 +91,8 @@ The last column names the bench run, own make target or flow run that covers the
      - medium
      - Ports are taken as zero for every IPv4 fragment (the first included), for IPv4 headers with options, for protocols other than TCP, UDP and SCTP, and for IPv6 extension headers.
      - ``headers``, ``vectors``
+   * - S6
+     - With upright option macros at the ends of the template columns, the partition is 221.4 um tall and, at 48%, 121.8 um wide, so the top is 4.29:1 against about 5:1 (run P1).
+     - medium
+     - The option macros moved between the template columns above the south strip (core 133.5 x 202 um, top 5.05:1); the variant with them at the north centre was rejected because the key extractor missed timing at global route.
+     - ``check-floorplan-belchen_enc`` (outline ratio), run P2

@@ -510,17 +510,19 @@ The macros take 4 x 1,404.5 + 2 x 1,556.1 = 8,730 um2.
 ASAP7 allows no rotation of a macro by 90 degrees (fins and gates run in one direction), so every macro is placed in R0, MY, MX or R180.
 The option macros therefore stand upright (33.25 um wide, 46.8 um tall), and a column of two template macros and one option macro is 214.8 um tall.
 
-- Core height 221.4 um (820 rows of 0.27 um): two template macros of 84 um and an option macro of 46.8 um in each column, with 2 um between them and at the ends.
-- The west column holds T0 and T1 (north to south) and O0 at its south end, flush with the west edge, in MY so that the pins (on the macro's left edge in R0) face the centre. The east column holds T2, T3 and O1 in R0, flush with the east edge, pins facing the centre.
-- The core width follows from the cell area at 48%: width = (8,730 + cell area) / (0.48 x 221.4). With the planned 5,500 um2 of cells after repair and the tree, it is 134 um. The outline is fixed at RTL freeze from the measured cell area.
-- The delay line, key extractor and hash run down the central channel from the input registers at the north edge. The staging registers sit at the macros' pins, the header builder in the lower centre, and the aligner and output registers at the south edge.
+- Core height 201.96 um (748 rows of 0.27 um), set by the top's outline of about 5:1: with the top's strips and channels, eight partitions of the same area in a row give 5:1 at a core about 131 um wide and 202 um tall.
+- Template macros stand in a column at each side edge, flush with the north edge: T0 above T1 in the west (MY, so that the pins on the macro's left edge in R0 face the centre) and T2 above T3 in the east (R0). The column of two macros and their 2 um gap is 170 um tall.
+- The option macros stand side by side above a south strip of 15 um, O0 west of the centre in MY and O1 east of it in R0, with their pin edges facing each other across a 21.6 um channel that holds the option staging register, next to the header builder that reads it. Each lies 6 um from the pin edge of the template macro beside it, so that those pins escape.
+- The core width follows from the cell area at 48%: width = (8,730 + cell area) / (0.48 x 201.96). The first placement of this floorplan (run P2 in runs/) gives 133.5 um. The outline is fixed at RTL freeze from the measured cell area.
+- The first floorplan had two full columns (T0, T1 and O0 in the west, T2, T3 and O1 in the east), 221.4 um tall, which made the partition 121.8 um wide and the top 4.29:1 (run P1). A variant with the option macros at the north centre reached 5:1 but missed timing at global route, because the key extractor was pushed into the option channel.
+- The delay line, key extractor and hash run down the central channel from the input registers at the north edge. The template staging registers sit in the centre below the template pins, the option staging register between the option macros, the header builder in the lower centre, and the aligner and output registers at the south edge.
 - Pins: every ``in_*`` port, ``in_ready``, ``in_open``, the ``cfg_*`` ports, ``cfg_free``, ``rst_n``, ``scan_en`` and ``test_mode`` on the north edge, with ``clk`` at its centre; every ``out_*`` port and ``out_ready`` on the south edge; ``scan_in`` on the west edge and ``scan_out`` on the east edge, so that chains run through the row of partitions.
 - Layers: signals on M1 to M6. Supply: M1 and M2 rails, M5 straps (vertical) and M6 straps (horizontal), with the supply pins on M6. The macros' supply stripes are horizontal M4, so M5 straps over each macro drop to them. The macros' obstructions stop at M4, so M5 and M6 may cross them.
 
 Top
 ---
 
-- The eight partitions stand in one row, 8 um apart, so the top is about 8 x 134 + 7 x 8 + 30 = 1,158 um wide. With a north strip of 14 um and a south strip of 12 um around the 221.4 um partitions, it is about 247 um tall, about 4.7:1.
+- The eight partitions stand in one row, 7.78 um apart, so the top is 8 x 135.6 + 7 x 7.78 + 30 = 1,171.9 um wide (die). With a north strip of 14 um and a south strip of 12 um around the 204 um partition dies, it is 232.2 um tall, 5.05:1.
 - The north strip holds the input slices, the configuration broadcast (on M4 and M6) and the per-port write strobes. The south strip holds the output slices, counters and snapshots. The west column of 30 um holds the ring node, the crossings between ``clk`` and ``ring_clk``, and the test ports.
 - The counters and each port's 256-bit snapshot stay beside its output slice, and the ring node reads one 64-bit word at a time over a shared read bus with a word select (about 75 wires), since 2,048 snapshot bits cannot pass the strip's west end.
 - Layers: signals on M1 to M7 (M7 vertical only, so horizontal top wiring stays in the strips). M8 and M9 carry power only, fed from bump landing points on M9.

@@ -52,3 +52,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 41,607
      - 7,554
+   * - P2 (enc_port_floorplan2.rst)
+     - floorplan-alt ef03e3c
+     - enc_port
+     - trial global route
+     - +13.3 (global route), +54.9 placed
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - 

@@ -205,22 +205,24 @@ if {$level eq "enc_port"} {
         violation [format "utilisation %.1f%% is outside 48 +- 2%%" $utilisation]
     }
 
-    # Macros: the column each belongs to, flush with its edge, mirrored so
-    # that its pins face the centre, and a kept-out ring free of rows and cells.
+    # Macros: template columns flush with the west and east edges, in order
+    # from north to south, option macros side by side on either side of the
+    # centre, every macro mirrored so that its pins face the centre, and a
+    # kept-out ring free of rows and cells.
     set layout {
-        u_templates/u_sram0/u_macro west 1
-        u_templates/u_sram1/u_macro west 2
-        u_options/u_sram0/u_macro   west 3
-        u_templates/u_sram2/u_macro east 1
-        u_templates/u_sram3/u_macro east 2
-        u_options/u_sram1/u_macro   east 3
+        u_templates/u_sram0/u_macro west edge
+        u_templates/u_sram1/u_macro west edge
+        u_templates/u_sram2/u_macro east edge
+        u_templates/u_sram3/u_macro east edge
+        u_options/u_sram0/u_macro   west centre
+        u_options/u_sram1/u_macro   east centre
     }
     if {[llength [block_macros]] != 6} {
         violation "[llength [block_macros]] macros, expected 6"
     }
     set keepout [dbu 1.0]
     set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-    foreach {pattern side rank} $layout {
+    foreach {pattern side place} $layout {
         set expression "^[string map {/ {[./]}} $pattern]$"
         set found {}
         foreach inst [block_macros] {
@@ -233,15 +235,18 @@ if {$level eq "enc_port"} {
             continue
         }
         set box [$found getBBox]
-        set column($side,$rank) [$box yMin]
+        lappend bottoms($side,$place) [$box yMin]
         if {[$found getOrient] ni {R0 MX MY R180}} {
             violation "$pattern is rotated ([$found getOrient])"
         }
-        if {$side eq "west" && [$box xMin] != [$core xMin]} {
+        if {$place eq "edge" && $side eq "west" && [$box xMin] != [$core xMin]} {
             violation "$pattern is not flush with the west core edge"
         }
-        if {$side eq "east" && [$box xMax] != [$core xMax]} {
+        if {$place eq "edge" && $side eq "east" && [$box xMax] != [$core xMax]} {
             violation "$pattern is not flush with the east core edge"
+        }
+        if {$place eq "centre" && (($side eq "west" && [$box xMax] > $centre) || ($side eq "east" && [$box xMin] < $centre))} {
+            violation "$pattern is not on the $side side of the centre"
         }
         set pin [$found findITerm clk]
         set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
@@ -272,9 +277,12 @@ if {$level eq "enc_port"} {
         }
     }
     foreach side {west east} {
-        if {[info exists column($side,3)] && !($column($side,1) > $column($side,2) && $column($side,2) > $column($side,3))} {
+        if {[info exists bottoms($side,edge)] && $bottoms($side,edge) ne [lsort -integer -decreasing -unique $bottoms($side,edge)]} {
             violation "the $side column is not in order from north to south"
         }
+    }
+    if {[info exists bottoms(west,centre)] && [info exists bottoms(east,centre)] && $bottoms(west,centre) != $bottoms(east,centre)} {
+        violation "the option macros do not stand side by side"
     }
 
     # Scan: every flop a scan flop, eight chains from scan_in[k] to

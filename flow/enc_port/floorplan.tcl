@@ -7,11 +7,13 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 
 # CORE SIZE
-# The height holds a column of two template macros and one option macro
-# with their gaps. The width follows from the cell area at the target
-# utilisation, counting the growth that scan, repair and the clock tree
-# will add after synthesis.
-set rows 820
+# The height holds a template column of two macros and their gap, with room
+# above it for the option macros and the north strip beside the column's
+# upper macro. It is set by the top's 5:1 outline rather than by the
+# column. The width follows from the cell area at the target utilisation,
+# counting the growth that scan, repair and the clock tree will add after
+# synthesis.
+set rows 748
 set core_height [expr {$rows * $::kit_row_height}]
 set utilisation 0.48
 set growth 1.20
@@ -43,44 +45,61 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # MACROS
-# Template macros T0 and T1 (west, north to south) and T2 and T3 (east),
-# option macros O0 and O1 at the south end of each column. Pins lie on the
-# left edge in R0, so the west column is mirrored (MY) to face the centre.
+# Template macros in a column at each side edge, flush with the north edge:
+# T0 above T1 in the west, T2 above T3 in the east. The option macros stand
+# side by side above the south strip, next to the header builder that reads
+# their staging register, with their pin edges facing each other across the
+# channel that holds it. The north centre stays open for the input
+# registers, the key extractor and the hash. Pins lie on the left edge in
+# R0, so every macro west of the centre is mirrored (MY).
 set macro_gap 2.0
-set columns {
-    west MY {
-        fakeram_256x128 u_templates/u_sram0/u_macro
-        fakeram_256x128 u_templates/u_sram1/u_macro
-        fakeram7_64x256 u_options/u_sram0/u_macro
-    }
-    east R0 {
-        fakeram_256x128 u_templates/u_sram2/u_macro
-        fakeram_256x128 u_templates/u_sram3/u_macro
-        fakeram7_64x256 u_options/u_sram1/u_macro
-    }
-}
+set south_strip 15.0
+set side_gap 6.0                  ;# template pin edge to the back of an option macro
 set core [[level_block] getCoreArea]
 set m4_pitch [dbu 0.048]
+set template_west [find_macro fakeram_256x128 u_templates/u_sram0/u_macro]
+set template_width [um [[$template_west getMaster] getWidth]]
+set template_height [um [[$template_west getMaster] getHeight]]
+set option_west [find_macro fakeram7_64x256 u_options/u_sram0/u_macro]
+set option_width [um [[$option_west getMaster] getWidth]]
+set option_height [um [[$option_west getMaster] getHeight]]
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-36s %-16s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x $y]
+}
+
+# Bottom edges on the M4 track pitch, so that the macros' M4 pins sit on tracks.
+set columns {
+    west MY {u_templates/u_sram0/u_macro u_templates/u_sram1/u_macro}
+    east R0 {u_templates/u_sram2/u_macro u_templates/u_sram3/u_macro}
+}
 foreach {side orientation members} $columns {
-    set column_height [expr {$macro_gap * ([llength $members] / 2 - 1)}]
-    foreach {master pattern} $members {
-        set column_height [expr {$column_height + [um [[[find_macro $master $pattern] getMaster] getHeight]]}]
-    }
-    set top [expr {[um [$core yMax]] - ($core_height - $column_height) / 2}]
-    foreach {master pattern} $members {
-        set inst [find_macro $master $pattern]
-        set width [um [[$inst getMaster] getWidth]]
-        set height [um [[$inst getMaster] getHeight]]
-        set x [expr {$side eq "west" ? [um [$core xMin]] : [um [$core xMax]] - $width}]
-        # Bottom edge on the M4 track pitch, so that the macro's M4 pins sit on tracks.
-        set y [um [expr {int([dbu [expr {$top - $height}]] / $m4_pitch) * $m4_pitch}]]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-        $inst setPlacementStatus FIRM
-        puts [format "macro %-36s %-16s %s at %.3f %.3f" [$inst getName] $master $orientation $x $y]
+    set top [um [$core yMax]]
+    foreach pattern $members {
+        set inst [find_macro fakeram_256x128 $pattern]
+        set x [expr {$side eq "west" ? [um [$core xMin]] : [um [$core xMax]] - $template_width}]
+        set y [um [expr {int([dbu [expr {$top - $template_height}]] / $m4_pitch) * $m4_pitch}]]
+        place_fixed $inst $x $y $orientation
         set top [expr {$y - $macro_gap}]
     }
-    set end_gap [expr {($core_height - $column_height) / 2}]
 }
+
+set site_width 0.054
+set option_y [um [expr {int(ceil([dbu [expr {[um [$core yMin]] + $south_strip}]] / double($m4_pitch))) * $m4_pitch}]]
+set west_x [expr {[um [$core xMin]] + $template_width + $side_gap}]
+set east_x [expr {[um [$core xMax]] - $template_width - $side_gap - $option_width}]
+set west_x [expr {[um [$core xMin]] + round(($west_x - [um [$core xMin]]) / $site_width) * $site_width}]
+set east_x [expr {[um [$core xMin]] + round(($east_x - [um [$core xMin]]) / $site_width) * $site_width}]
+set channel [expr {$east_x - $west_x - $option_width}]
+puts [format "option channel %.3f um, option macros %.3f to %.3f um" $channel $option_y [expr {$option_y + $option_height}]]
+# The channel must keep rows of the minimum tapped length between the keep-outs.
+if {$channel < 16.0} {
+    fail [format "option channel of %.2f um is too narrow" $channel]
+}
+place_fixed $option_west $west_x $option_y MY
+place_fixed [find_macro fakeram7_64x256 u_options/u_sram1/u_macro] $east_x $option_y R0
 if {[check_macros] > 0} {
     fail "illegal macro placement"
 }
@@ -94,7 +113,7 @@ set keepout 1.0
 set hold_strip 2.0
 foreach inst [block_macros] {
     set box [$inst getBBox]
-    if {[$box xMin] == [$core xMin]} {
+    if {[$inst getOrient] in {MY R180}} {
         set x0 [expr {[$box xMax] + [dbu $keepout]}]
         set x1 [expr {$x0 + [dbu $hold_strip]}]
     } else {
@@ -107,12 +126,11 @@ foreach inst [block_macros] {
 
 # TAPS
 # Rows under 14 um beside a macro would get no taps, so tapcell removes
-# them (-row_min_width) and no cell can be placed there. The vertical halo
-# also takes the strips between the columns and the core's north and south
-# edges, which are too low for useful cells.
-set row_halo [expr {max($keepout, $end_gap + $::kit_row_height)}]
+# them (-row_min_width) and no cell can be placed there. This takes the
+# gaps between the template pin edges and the option macros, which carry
+# only the templates' wiring.
 tapcell -distance 25 -tapcell_master $::kit_tap -endcap_master $::kit_tap \
-    -halo_width_x $keepout -halo_width_y $row_halo -row_min_width 14
+    -halo_width_x $keepout -halo_width_y $keepout -row_min_width 14
 foreach row [[level_block] getRows] {
     if {[um [[$row getBBox] dx]] < 14.0} {
         fail "row [$row getName] is under 14 um long"
@@ -147,8 +165,9 @@ pdngen
 # PINS
 # Fixed order, in bit order within each bus, which the abstract and the
 # top's own pins follow. North and south pins alternate M5 and M3, west and
-# east pins M4 and M6, and every pin lies over the channel between the
-# macro columns, where the macros' M1-M4 obstructions leave its layer free.
+# east pins M4 and M6. North pins lie between the template columns, where
+# the macros' M1-M4 obstructions leave M3 free. South pins span the whole
+# edge and land on the output registers in the south strip.
 proc column_edge {side y_probe} {
     set core [[level_block] getCoreArea]
     set edge [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]

@@ -181,13 +181,15 @@ proc place_edge_pins {edge names from to layers {length 0.4}} {
         }
     }
     set last -1
+    set last_half 0
     set index 0
     foreach name $names {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set target [dbu [expr {$from + ($index + 0.5) * $pitch}]]
         set tracks $free($layer)
-        # The first track past the previous pin, then the nearest to the target.
-        set first [expr {[lsearch -sorted -integer -bisect $tracks $last] + 1}]
+        # The first track whose pin clears the previous pin's far edge, then the nearest to the target.
+        # Pins alternate between layers of different widths, so the edges and not the centres keep bit order.
+        set first [expr {[lsearch -sorted -integer -bisect $tracks [expr {$last + $last_half + $width($layer) / 2}]] + 1}]
         set nearest [expr {max($first, [lsearch -sorted -integer -bisect $tracks $target])}]
         if {$nearest + 1 < [llength $tracks] &&
             abs([lindex $tracks [expr {$nearest + 1}]] - $target) < abs([lindex $tracks $nearest] - $target)} {
@@ -197,6 +199,7 @@ proc place_edge_pins {edge names from to layers {length 0.4}} {
             fail "no free $layer track for pin $name"
         }
         set last [lindex $tracks $nearest]
+        set last_half [expr {$width($layer) / 2}]
         set position [um [lindex $tracks $nearest]]
         set pin_width [um $width($layer)]
         set half [expr {$length / 2}]
