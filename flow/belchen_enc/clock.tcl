@@ -144,46 +144,71 @@ set register_mean [mean_clock_arrival clk SS]
 set target [expr {$register_mean - $insertion}]
 puts [format "registers' mean arrival %.1f ps, partition insertion %.1f ps, target at the partition pins %.1f ps" $register_mean $insertion $target]
 
+# Latest rising clk arrival at a pin at SS, from the clock's own paths
+# (a pin's arrival property also counts paths that use it as data).
+proc clock_arrival_at {name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $name]
+    set latest {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        lassign $key clock corner edge
+        if {$clock eq "clk" && $corner eq "SS" && $edge eq "rise"} {
+            set latest [expr {$latest eq {} ? $time : max($latest, $time)}]
+        }
+    }
+    if {$latest eq {}} {
+        fail "no clk arrival at $name"
+    }
+    return [expr {$latest * 1e12}]
+}
+
 proc net_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set pin [get_pins "[[$iterm getInst] getName]/Y"]
-            return [get_property $pin arrival_max_rise]
+            return [clock_arrival_at "[[$iterm getInst] getName]/Y"]
         }
     }
     fail "clock net [$net getName] has no driver"
 }
 
 proc pin_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
+    return [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# The last buffer is a BUFx24, since the placed partition's view gives its
+# clock pin the whole unbuffered clock net (over 500 fF). It takes the
+# latest trunk level at which the pin is not late, and delay buffers ahead
+# of it bring the pin to within 8 ps of the target.
 set handle [open $report_dir/4_cts_partition_clocks.txt w]
 for {set index 0} {$index < $partitions} {incr index} {
     set iterm [lindex $partition_clocks $index]
     lassign [pin_centre $iterm] x y
     set half [expr {$index / 4}]
     set quarter [expr {$index / 2}]
-    set feed $root_net
-    foreach name [list clock_half${half}_repeater clock_half$half clock_quarter$quarter clock_tap$index] {
-        set net [[level_block] findNet $name]
-        if {[net_arrival $net] <= $target} {
-            set feed $net
+    set buffer_y [expr {$trunk_y - 2 * $kit_row_height}]
+    set candidates [list clock_tap$index clock_quarter$quarter clock_half$half clock_half${half}_repeater clock_root clock_pin]
+    $iterm connect [add_clock_buffer BUFx24_ASAP7_75t_L u_port${index}_clock [[level_block] findNet clock_tap$index] $x $buffer_y]
+    set driver [[level_block] findInst u_port${index}_clock]
+    foreach name $candidates {
+        set feed [[level_block] findNet $name]
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        if {[pin_arrival $iterm] <= $target + 8.0} {
+            break
         }
     }
-    set net [add_clock_buffer BUFx4_ASAP7_75t_L u_port${index}_clock_0 $feed $x [expr {$trunk_y - 2 * $kit_row_height}]]
-    $iterm connect $net
-    estimate_parasitics -placement
-    set count 1
+    set count 0
     while {[pin_arrival $iterm] < $target - 8.0 && $count < 12} {
-        $iterm disconnect
-        set net [add_clock_buffer BUFx4_ASAP7_75t_L u_port${index}_clock_$count $net $x [expr {$trunk_y - 2 * $kit_row_height}]]
-        $iterm connect $net
+        set input [$driver findITerm A]
+        set upstream [$input getNet]
+        $input disconnect
+        $input connect [add_clock_buffer BUFx4_ASAP7_75t_L u_port${index}_clock_delay$count $upstream $x $buffer_y]
         estimate_parasitics -placement
         incr count
     }
-    set line [format "u_port%d/clk from %s through %d buffers, arrival %.1f ps, target %.1f ps" \
+    set line [format "u_port%d/clk from %s through %d delay buffers, arrival %.1f ps, target %.1f ps" \
         $index [$feed getName] $count [pin_arrival $iterm] $target]
     puts $line
     puts $handle $line

@@ -21,6 +21,55 @@ if {[count_unconnected_supply] > 0} {
 }
 read_checked_sdc $sdc_files(func)
 
+# CORE RESET SYNCHRONISER
+# The core reset fans out to every port's slices, counters and partition
+# reset register, and in_ready takes it in the same cycle, under the 425 ps
+# output budget. The synchroniser's last stage is therefore fixed at the
+# centre of the north strip, where the input slices are, instead of beside
+# the reset pin at the west end.
+set stage [[level_block] findInst {u_core_reset_sync.stage2$_DFF_P_}]
+if {$stage eq "NULL"} {
+    fail "no core reset synchroniser stage"
+}
+set row_top [[[[level_block] findInst u_port0] getBBox] yMax]
+set core_top [[[level_block] getCoreArea] yMax]
+set centre [expr {([[[level_block] getDieArea] xMin] + [[[level_block] getDieArea] xMax]) / 2}]
+set best_row {}
+foreach row [[level_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $row_top && [$box xMin] < $centre && [$box xMax] > $centre} {
+        if {$best_row eq {} || abs([$box yMin] - ($row_top + $core_top) / 2) < abs([[$best_row getBBox] yMin] - ($row_top + $core_top) / 2)} {
+            set best_row $row
+        }
+    }
+}
+if {$best_row eq {}} {
+    fail "no north-strip row at the centre"
+}
+set site_width [[$best_row getSite] getWidth]
+set row_box [$best_row getBBox]
+set width [[$stage getMaster] getWidth]
+set x [expr {[$row_box xMin] + (($centre - [$row_box xMin]) / $site_width) * $site_width}]
+# The first place clear of the taps in that row.
+for {set tries 0} {$tries < 100} {incr tries} {
+    set clear 1
+    foreach inst [[level_block] getInsts] {
+        set box [$inst getBBox]
+        if {$inst ne $stage && [$box yMin] == [$row_box yMin] && [$box xMin] < $x + $width && [$box xMax] > $x} {
+            set clear 0
+            break
+        }
+    }
+    if {$clear} {
+        break
+    }
+    set x [expr {$x + $site_width}]
+}
+$stage setOrient [$best_row getOrient]
+$stage setLocation $x [$row_box yMin]
+$stage setPlacementStatus FIRM
+puts [format "core reset synchroniser at %.3f %.3f um" [um $x] [um [$row_box yMin]]]
+
 # CHECKS
 if {[check_macros] > 0} {
     fail "illegal partition placement"
