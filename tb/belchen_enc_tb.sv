@@ -1565,14 +1565,38 @@ module belchen_enc_tb;
     fail($sformatf("STATUS stays %08x after reset", data));
   endtask
 
+  // Every snapshot word reads 0 while the core is in reset.
+  task automatic counters_in_reset();
+    longint reads [64];
+    logic [31:0] data;
+    repeat (3) @(posedge ring_clk);
+    for (int i = 0; i < 64; i++) reads[i] = ring_post(2'd2, REG_COUNTER + 16'(i), 32'(rand64()), 0);
+    ring_wait(reads[63]);
+    for (int i = 0; i < 64; i++) begin
+      data = message_reply[reads[i] % MESSAGES][31:0];
+      if (message_lost[reads[i] % MESSAGES] || data !== 32'd0)
+        fail($sformatf("counter word %0d (port %0d counter %0d) reads %08x during the first core reset", i, i / 8, (i % 8) / 2, data));
+    end
+    if (core_e0 >= 0) fail("bench: counter reads ran past the first core reset");
+  endtask
+
   // START OF RUN
+  // In the core reset run the clocks run with rst_n high for a while after power-up, so the counters
+  // move from their power-up state before the reset clears them and their snapshots.
   task automatic start_run();
     logic [31:0] data;
     ring_rst_n = 1'b0;
     rst_n = 1'b0;
+    if (test_name == "reset_core") begin
+      rst_n = 1'b1;
+      repeat (16) @(posedge clk);
+      #(period_ns * 0.37);
+      rst_n = 1'b0;
+    end
     repeat (10) @(posedge ring_clk);
     #(1.3);
     ring_rst_n = 1'b1;
+    if (test_name == "reset_core") counters_in_reset();
     repeat (60) @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b1;
