@@ -1095,7 +1095,8 @@ module belchen_enc_tb;
         next_tunnel[p] = 8'(offer_tunnel[d]);
         next_optset[p] = 6'(offer_optset[d]);
       end else begin
-        next_len[p] = 14'(rand64());
+        // A start flag inside a window carries a valid length, so a beat wrongly taken as a start would send a frame.
+        next_len[p] = next_start[p] ? 14'(1 + rand64() % 1500) : 14'(rand64());
         next_tunnel[p] = 8'(rand64());
         next_optset[p] = 6'(rand64());
       end
@@ -2053,6 +2054,15 @@ module belchen_enc_tb;
       d = send(p, 7, 64, tunnel, optset);
       offer_beats[d] = 14;
       void'(send(p, 10, 64, tunnel, optset));
+      // start beats in the last two slots of a six-slot window, before a late end beat
+      d = send(p, 5, 64, tunnel, optset);
+      offer_beats[d] = 6;
+      offer_second_start[d] = 4;
+      void'(send(p, 6, 64, tunnel, optset));
+      d = send(p, 7, 64, tunnel, optset);
+      offer_beats[d] = 6;
+      offer_second_start[d] = 5;
+      void'(send(p, 11, 64, tunnel, optset));
       // in_len 0 and above 16265
       d = send(p, 11, 0, tunnel, optset);
       d = send(p, 12, 0, tunnel, optset);
