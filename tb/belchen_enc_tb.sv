@@ -543,6 +543,7 @@ module belchen_enc_tb;
   int frame_prev [FRAMES];
   int frame_window [FRAMES];                            // S, -1 until the frame has left
   logic frame_spaced [FRAMES];
+  logic frame_blind [FRAMES];                           // looked up while test_mode was high
 
   logic [255:0] slot_data [PORTS][SLOTS];
   int input_frame [PORTS];                              // frame being received, -1 outside frames
@@ -597,6 +598,9 @@ module belchen_enc_tb;
   logic [34:0] held_control [PORTS];
   int frames_checked [PORTS];
   int frames_dropped [PORTS];
+  int blind_length [PORTS];                             // H of a frame looked up in test mode, from its out_len
+  logic [1023:0] blind_header [PORTS];
+  int blind_frames;
   longint max_latency;
   longint out_bytes [PORTS];
   longint out_frames [PORTS];
@@ -824,7 +828,7 @@ module belchen_enc_tb;
         c = k;
         break;
       end
-    hl = candidate_length[p][c];
+    hl = frame_blind[r] ? blind_length[p] : candidate_length[p][c];
     m = (hl + frame_len[r] + 31) / 32;
     frame_window[r] = (m > 6) ? m : 6;
     output_active[p] = 1'b0;
@@ -844,7 +848,7 @@ module belchen_enc_tb;
       fail($sformatf("port %0d: first beat of the frame taken at %0d left at cycle %0d, expected %0d (L %0d, K %0d)",
                      p, frame_in[r], n, due, latency, k));
     if (n - frame_in[r] > max_latency) max_latency = n - frame_in[r];
-    make_candidates(p, r, frame_in[r] + 1, n - latency + 3);
+    if (!frame_blind[r]) make_candidates(p, r, frame_in[r] + 1, n - latency + 3);
     output_active[p] = 1'b1;
     output_frame[p] = r;
     output_beat[p] = 0;
@@ -859,6 +863,64 @@ module belchen_enc_tb;
     end
   endfunction
 
+  // The header of a frame looked up in test mode comes from disabled macros, so its bytes are undefined.
+  // Its length rules and inner bytes still hold, and it must not carry the stored template or option bytes.
+  function automatic string table_bytes_seen(input int p, input int r, input int hl);
+    int part, v;
+    part = part_of(0, frame_tunnel[r]);
+    v = table_versions[p][part] - 1;
+    if (v >= 0 && blind_header[p][95:0] == table_value[p][part][v][95:0]) return "template bytes 0 to 11 read from the table";
+    for (int h = 0; h < 2; h++) begin
+      part = part_of(2, frame_optset[r] | (h << 6));
+      v = table_versions[p][part] - 1;
+      for (int b = 50; b <= 54; b += 4)
+        if (v >= 0 && b + 32 * h + 32 <= hl && blind_header[p][8 * (b + 32 * h) +: 256] == table_value[p][part][v])
+          return $sformatf("option bytes %0d to %0d read from the table", 32 * h, 32 * h + 31);
+    end
+    return "";
+  endfunction
+
+  function automatic void blind_beat(input int p, input logic [255:0] data, input logic st, input logic en,
+                                     input logic [4:0] emp, input logic [13:0] olen);
+    int r, k, hl, ol, m;
+    bit missing;
+    logic [7:0] e;
+    string problem;
+    r = output_frame[p];
+    k = output_beat[p];
+    if (output_failed[p]) return;
+    if (k == 0) blind_length[p] = int'(olen) - frame_len[r];
+    hl = blind_length[p];
+    ol = hl + frame_len[r];
+    m = (ol + 31) / 32;
+    missing = 1'b0;
+    problem = "";
+    if (hl < 50 || hl > 118 || hl % 2 != 0) problem = $sformatf("header length %0d from out_len %0d", hl, olen);
+    else if (olen != 14'(ol)) problem = $sformatf("out_len %0d changed from %0d", olen, ol);
+    else if (k >= m) problem = $sformatf("beat %0d beyond the %0d beats of the frame", k, m);
+    else if (st != (k == 0) || en != (k == m - 1)) problem = $sformatf("out_start %0d, out_end %0d on beat %0d of %0d", st, en, k, m);
+    else if (emp != ((k == m - 1) ? 5'(32*m - ol) : 5'd0)) problem = $sformatf("out_empty %0d on beat %0d", emp, k);
+    for (int q = 32*k; q < 32*k + 32 && q < ol && problem == ""; q++) begin
+      if (q < hl) begin
+        blind_header[p][8*q +: 8] = data[8*(q - 32*k) +: 8];
+      end else begin
+        e = inner_byte(p, r, q - hl, missing);
+        if (data[8*(q - 32*k) +: 8] !== e)
+          problem = $sformatf("outer byte %0d (inner) expected %02x seen %02x", q, e, data[8*(q - 32*k) +: 8]);
+      end
+    end
+    if (problem == "" && missing) problem = "output beat needs inner bytes not yet received";
+    if (problem == "" && en) begin
+      problem = table_bytes_seen(p, r, hl);
+      blind_frames++;
+    end
+    if (problem != "") begin
+      fail($sformatf("port %0d frame in at %0d in test mode (in_len %0d, tunnel %0d, optset %0d), beat %0d: %s",
+                     p, frame_in[r], frame_len[r], frame_tunnel[r], frame_optset[r], k, problem));
+      output_failed[p] = 1'b1;
+    end
+  endfunction
+
   function automatic void out_beat(input int p, input longint n, input logic [255:0] data, input logic st, input logic en,
                                    input logic [4:0] emp, input logic [13:0] olen, input logic [7:0] otun, input logic [5:0] oopt);
     int r, k, ol, d, w;
@@ -869,6 +931,12 @@ module belchen_enc_tb;
     if (!output_failed[p] && (otun != 8'(frame_tunnel[r]) || oopt != 6'(frame_optset[r]))) begin
       fail($sformatf("port %0d beat %0d: out_tunnel/out_optset %0d/%0d, expected %0d/%0d", p, k, otun, oopt, frame_tunnel[r], frame_optset[r]));
       output_failed[p] = 1'b1;
+    end
+    if (frame_blind[r]) begin
+      blind_beat(p, data, st, en, emp, olen);
+      output_beat[p]++;
+      if (en) frame_left(p, n);
+      return;
     end
     keep = '0;
     for (int c = 0; c < candidate_count[p]; c++)
@@ -972,6 +1040,7 @@ module belchen_enc_tb;
         frame_offer[r] = driver_on[p] ? driver_offer[p] : -1;
         frame_window[r] = -1;
         frame_spaced[r] = 1'b0;
+        frame_blind[r] = test_mode;
         frame_next[r] = -1;
         frame_prev[r] = input_last[p];
         if (frame_offer[r] >= 0) offer_taken[frame_offer[r]] = n;
@@ -1408,11 +1477,12 @@ module belchen_enc_tb;
     s = ring_post(2'd1, REG_COMMIT, {8'd0, mask, 6'd0, 2'(target), 8'(index)}, 0);
     ring_wait(s);
     if (message_lost[s % MESSAGES]) fail("ring: COMMIT lost");
-    pending_on = 1'b1;
+    // test_mode holds the macros idle, so a commit then writes only the option length flops.
+    pending_on = !test_mode || target == 3;
     pending_mask = mask;
     pending_part = part_of(target, index);
     for (int p = 0; p < port_count; p++)
-      if (mask[p]) shadow_push(p, pending_part, value, message_clk_cycle[s % MESSAGES] - 2);
+      if (mask[p] && pending_on) shadow_push(p, pending_part, value, message_clk_cycle[s % MESSAGES] - 2);
   endtask
 
   task automatic write_template(input logic [7:0] mask, input int index, input logic [511:0] t);
@@ -1813,7 +1883,7 @@ module belchen_enc_tb;
 
   // CONFIGURATION
   task automatic test_config();
-    logic [511:0] ta, tb;
+    logic [511:0] ta, tb, tc;
     longint s, t0, held_until;
     int d;
     watchdog_cycles = 60000;
@@ -1909,6 +1979,34 @@ module belchen_enc_tb;
     end
     wait_quiet(20000);
     snapshot_check("after traffic");
+
+    // lookups and commits while test_mode is high
+    tc = make_template(1, 1, 1, rand64());
+    write_template(8'hff, 13, tc);
+    write_optset(8'hff, 9, rand512(), 16);
+    commit_finish();
+    wait_quiet(4000);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int p = 0; p < port_count; p++) begin
+      void'(send(p, p, 64, 13, 9));
+      void'(send(p, p + 1, 300, 13, 9));
+      void'(send(p, p + 2, 40, 2, 9));
+    end
+    wait_quiet(4000);
+    commit(8'hff, 0, 13, rand256());
+    commit(8'hff, 1, 13, rand256());
+    commit(8'hff, 2, 9 | 64, rand256());
+    commit_finish();
+    test_mode = 1'b0;
+    wait_cycles(4);
+    $display("%0d frames looked up in test mode carried no table bytes", blind_frames);
+    if (blind_frames != 3 * port_count) fail($sformatf("bench: %0d frames checked in test mode", blind_frames));
+    for (int p = 0; p < port_count; p++) begin
+      void'(send(p, p + 3, 64, 13, 9));
+      void'(send(p, p + 4, 250, 13, 9));
+    end
+    wait_quiet(4000);
   endtask
 
   // COLLISIONS
@@ -2520,6 +2618,7 @@ module belchen_enc_tb;
     probe_b_checked = 0;
     open_frames = 0;
     windows_checked = 0;
+    blind_frames = 0;
     offer_next = 0;
     frame_free = 0;
     commits_done = 0;
