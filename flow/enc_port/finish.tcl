@@ -3,9 +3,10 @@ open_stage 5_route.odb
 read_built_sdc
 
 # FILL
-# Plain fillers close every row. Decap cells are left out, since placed
+# Plain fillers close every row, in both flavours, since the placer matches
+# the implant of the neighbours. Decap cells are left out, since placed
 # after routing they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 tee -variable placement_report [list check_placement -verbose]
 if {[regexp {\[ERROR} $placement_report]} {
     fail "check_placement failed"

@@ -67,7 +67,7 @@ if {![grt::have_routes]} {
 }
 
 set route_args [list -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
-    -bottom_routing_layer M1 -top_routing_layer M6 -droute_end_iter 64 -verbose 1]
+    -droute_end_iter 64 -verbose 1]
 
 # A pin without an access point stops the router ten minutes in (DRT-1231),
 # often on nets that nothing touched. Their wires are destroyed and the
@@ -110,5 +110,11 @@ report_cells $report_dir/5_route_cells.txt
 write_stage 5_route
 
 # The database goes out first, since extraction drops the router's patches.
+# Each corner reads the SPEF on its own: extraction alone annotates one
+# corner and left FF hold 40 ps off.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 report_stage 5_route
