@@ -71,7 +71,7 @@ proc gate_feeds {} {
 
 proc add_clock_buffer {master name input x y} {
     set buffer [odb::dbInst_create [level_block] [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create [level_block] $name]
+    set net [odb::dbNet_create [level_block] ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
