@@ -63,3 +63,69 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 
      - 
+   * - C1 (enc_port_route.rst)
+     - f4f356c
+     - enc_port
+     - clock tree
+     - +35.7
+     - 0
+     - +8.0
+     - 
+     - 
+     - 32,509
+     - 4,903
+   * - C3 (enc_port_route.rst)
+     - f4f356c
+     - enc_port
+     - clock tree
+     - +13.5
+     - 0
+     - +6.2
+     - 
+     - 
+     - 
+     - 4,825
+   * - G1 (enc_port_route.rst)
+     - f4f356c
+     - enc_port
+     - global route, stopped in repair
+     - -7.5
+     - -21.3
+     - -13.5
+     - 0
+     - 
+     - 31,453
+     - 4,828
+   * - C4 (enc_port_route.rst)
+     - cfc3faf
+     - enc_port
+     - clock tree
+     - +13.6
+     - 0
+     - +6.0
+     - 
+     - 
+     - 32,122
+     - 4,967
+   * - G2 (enc_port_route.rst)
+     - cfc3faf
+     - enc_port
+     - global route
+     - +11.3
+     - 0
+     - +3.0
+     - 0
+     - 
+     - 33,148
+     - 5,042
+   * - R1 (enc_port_route.rst)
+     - 0939a20
+     - enc_port
+     - 6_final, sign-off run
+     - +5.6 (sign-off -13.3)
+     - 0 (sign-off -26)
+     - -12.6 (sign-off -0.5)
+     - 0
+     - 0 router violations
+     - 33,148
+     - 5,042
