@@ -32,7 +32,22 @@ modes = ["func"]
 output_ns = [0.0, 0.47]
 load_ff = 10
 
-# Clocks, resets and test controls take the port driver of the packet buffer and the MAC.
+# The reset pins have half a clk period outside, each against its own clock.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and test controls take the port driver of the packet buffer and the MAC.
 [[timing.port]]
 name = "*"
 modes = ["func"]

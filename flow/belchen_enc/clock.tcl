@@ -176,9 +176,11 @@ proc pin_arrival {iterm} {
 }
 
 # The last buffer is a BUFx24, since the placed partition's view gives its
-# clock pin the whole unbuffered clock net (over 500 fF). It takes the
-# latest trunk level at which the pin is not late, and delay buffers ahead
-# of it bring the pin to within 8 ps of the target.
+# clock pin the whole unbuffered clock net (over 500 fF). It takes the tap
+# above the partition, or the quarter node 66 um away where the tap is too
+# late, and delay buffers ahead of it bring the pin to within 8 ps of the
+# target. Levels further up would leave a feed wire of 130 to 450 um with
+# no buffer on it.
 set handle [open $report_dir/4_cts_partition_clocks.txt w]
 for {set index 0} {$index < $partitions} {incr index} {
     set iterm [lindex $partition_clocks $index]
@@ -186,7 +188,7 @@ for {set index 0} {$index < $partitions} {incr index} {
     set half [expr {$index / 4}]
     set quarter [expr {$index / 2}]
     set buffer_y [expr {$trunk_y - 2 * $kit_row_height}]
-    set candidates [list clock_tap$index clock_quarter$quarter clock_half$half clock_half${half}_repeater clock_root clock_pin]
+    set candidates [list clock_tap$index clock_quarter$quarter]
     $iterm connect [add_clock_buffer BUFx24_ASAP7_75t_L u_port${index}_clock [[level_block] findNet clock_tap$index] $x $buffer_y]
     set driver [[level_block] findInst u_port${index}_clock]
     foreach name $candidates {
@@ -233,7 +235,10 @@ with_slvt
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair may take more than the default fifth of the cells in buffers
+# (RSZ-0060), while the gates' branches and the placed partition view's
+# clock pin leave the slices' input paths short.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 
