@@ -34,6 +34,8 @@ synth-belchen_enc: build/belchen_enc/1_synth.v
 
 # PLACE AND ROUTE
 -include flow/pnr.mk
+-include flow/back_end.mk
+-include flow/top.mk
 
 # OWN CHECKS
 -include flow/scan.mk
