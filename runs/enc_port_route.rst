@@ -91,6 +91,16 @@ The first two come from one fault of the clock stage: each SRAM's clock buffers 
 The clock stage now names the nets apart, and the finish stage renames any net that shares an instance's name.
 Rerun on the same routed database, that finish stage annotates the twelve nets, and the SRAMs' clocks arrive later: hold at the write-data pins of ``u_templates.u_sram1`` reads -12.6 ps at FF.
 Sign-off did not see that miss, because it timed those clock nets without wire.
+A second sign-off run on the renamed database (parasitics, slack, electrical, structure and crossings only) passed parasitics and crossings and read:
+
+.. code-block:: text
+
+   FAIL  slack setup/func/SS: -0.013276 ns, out_ready to g_output_data[3].u_gate.u_icg/ENA; 2 of 15659 endpoints miss
+   FAIL  slack hold/func/FF: -0.004281 ns, cfg_wr_data[136] to u_templates.u_sram1.u_macro/wd_in[8]; 5 of 15659 endpoints miss
+   FAIL  electrical slew/func/SS: 10 pins over; worst _34480_/A1 0.4495 ns (at most 0.32)
+   FAIL  structure unread_input: in_empty[0] to in_empty[5] are not read
+
+The unread inputs belong to the netlist, not to the layout.
 
 The setup miss is the stall enable. ``out_ready`` arrives 250 ps after the mean and fans out to all 180 clock gates, whose clock pins sit about 125 ps ahead of the registers.
 Two BUFx5 stages with fanouts of 30 and 16 take 137 ps of it.
@@ -168,7 +178,7 @@ Runs
      - 6_final, extracted, names fixed
      - +5.6 (sign-off -13.3)
      - 0 (sign-off -26)
-     - -12.6 (sign-off -0.5)
+     - -12.6 (sign-off -4.3)
      - 0
      - 0 router violations
      - 5,042
@@ -176,5 +186,7 @@ Runs
      - 65 min route, 2 min finish
 
 Cell area counts standard cells without taps and fill.
-The sign-off figures in brackets are from the run on the database before the net names were fixed.
-DRC, gate simulation, mutants and power were still running or could not run when this record was written, and the timing views have not been written from the routed database.
+The sign-off figures in brackets are from the second run, on the renamed database.
+The full run on the first database passed DRC (no marker beyond the stock rules, on 60 of 299 windows), LVS, routing, grid, placement, clocks (slew and port skew) and mutants.
+Gate simulation, equivalence, the RTL comparison, power and IR drop could not read that netlist and have not been run on the renamed one.
+The timing views were written from the renamed database, one session a corner; the FF view's clock to ``out_valid`` is 190 ps against 333 ps at SS.

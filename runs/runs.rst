@@ -124,7 +124,7 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 6_final, sign-off run
      - +5.6 (sign-off -13.3)
      - 0 (sign-off -26)
-     - -12.6 (sign-off -0.5)
+     - -12.6 (sign-off -4.3)
      - 0
      - 0 router violations
      - 33,148
