@@ -53,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flip-flops and stitched into eight chains by location at placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_empty"]
+reason = "the output of a frame is decided by in_len alone (specification, Malformed input), so the empty count of the end beat is carried by the interface and read by nothing here"
