@@ -37,9 +37,11 @@ set_output_delay {*}$outside -max 250 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # MAC side
+# out_ready opens all 180 clock gates, whose clock pins run about 125 ps ahead of the registers, so the output
+# slice's ready register stands at the pin and keeps 150 ps of the path outside.
 set inputs [get_ports out_ready]
 set outputs [get_ports {out_valid out_data[*] out_start out_end out_empty[*] out_len[*] out_tunnel[*] out_optset[*]}]
-set_input_delay {*}$outside -max 250 $inputs
+set_input_delay {*}$outside -max 150 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 250 $outputs
 set_output_delay {*}$outside -min 0 $outputs

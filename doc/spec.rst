@@ -485,6 +485,9 @@ A cycle is 941 ps, of which 913 ps remain after the setup uncertainty.
    * - top register to partition register, either way
      - 250 ps at each partition port
      - 663 ps in the partition
+   * - output slice's ready to the partition's clock-gate enables (``out_ready``)
+     - 150 ps, the ready register standing at the pin
+     - 763 ps in the partition, less the clock gates' early clock
    * - ``cfg_wr_data``, ``cfg_wr_index``, ``cfg_wr_target`` to the macros
      - multicycle of 3
      - 2,573 ps after 250 ps outside

@@ -19,6 +19,14 @@ name = "shift"
 sdc = ["constraints/enc_port.shift.sdc"]
 
 # Every partition port meets a register of the top across the strip.
+# The output slice's ready register stands at the partition's out_ready pin, since that input opens every clock gate.
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
