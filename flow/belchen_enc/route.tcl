@@ -29,10 +29,22 @@ if {$step eq "global"} {
     route_layers
 
     # GLOBAL ROUTE
+    # A route that keeps overflow is still written, with its congestion
+    # report, for the diagnosis. Repair is then skipped and detailed
+    # routing refuses to start from it.
     pin_access
-    global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+    file delete -force $report_dir/5_1_grt_congestion.rpt $report_dir/5_1_grt_congestion_repair.rpt
+    global_route -congestion_iterations 30 -allow_congestion \
+        -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
     report_stage 5_1_grt_initial
+    set overflow [congestion_markers $report_dir/5_1_grt_congestion.rpt]
+    if {$overflow > 0} {
+        puts "congestion markers $overflow, so repair is skipped"
+        report_cells $report_dir/5_1_grt_cells.txt
+        write_stage 5_1_grt
+        exit
+    }
 
     # REPAIR
     # Only the nets that repair touched are routed again.
@@ -60,6 +72,11 @@ read_built_sdc
 route_layers
 if {![grt::have_routes]} {
     fail "5_1_grt.odb holds no global routes"
+}
+foreach report {5_1_grt_congestion.rpt 5_1_grt_congestion_repair.rpt} {
+    if {[congestion_markers $report_dir/$report] > 0} {
+        fail "global route has overflow ($report), so detailed routing does not start"
+    }
 }
 
 set route_args [list -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
