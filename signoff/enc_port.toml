@@ -64,5 +64,5 @@ reason = "flip-flops are swapped to scan flip-flops and stitched into eight chai
 
 [[allow]]
 what = "unread_input"
-names = ["in_empty"]
-reason = "the output of a frame is decided by in_len alone (specification, Malformed input), so the empty count of the end beat is carried by the interface and read by nothing here"
+names = ["in_empty", "in_end"]
+reason = "the output of a frame is decided by in_len alone (specification, Malformed input); the end flag closes the top's input slice and the empty count is carried by the interface, so the partition reads neither"
