@@ -129,3 +129,36 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations
      - 33,148
      - 5,042
+   * - T3 (belchen_enc_route.rst)
+     - f12863d
+     - belchen_enc
+     - placement
+     - -151.2
+     - -1,680.0
+     - 
+     - 
+     - 
+     - 47,844
+     - 8,119.0
+   * - T4 (belchen_enc_route.rst)
+     - 5ca0e8b
+     - belchen_enc
+     - placement
+     - -107.5
+     - -3,110.8
+     - 
+     - 
+     - 
+     - 48,102
+     - 8,178.5
+   * - TC4 (belchen_enc_route.rst)
+     - 9aea3f5
+     - belchen_enc
+     - clock tree
+     - -273.7
+     - -13,401.4
+     - -113.0
+     - 
+     - 
+     - 66,266
+     - 9,879.0
