@@ -190,3 +190,18 @@ The sign-off figures in brackets are from the second run, on the renamed databas
 The full run on the first database passed DRC (no marker beyond the stock rules, on 60 of 299 windows), LVS, routing, grid, placement, clocks (slew and port skew) and mutants.
 Gate simulation, equivalence, the RTL comparison, power and IR drop could not read that netlist and have not been run on the renamed one.
 The timing views were written from the renamed database, one session a corner; the FF view's clock to ``out_valid`` is 190 ps against 333 ps at SS.
+
+Checks rerun on R1 after the naming fix
+=======================================
+
+``signoff run signoff/enc_port.toml --only gatesim,equiv,rtl,structure,power,ir`` on the renamed R1 database (commit e8c123a):
+
+.. code-block:: text
+
+   equiv, rtl   every point proved (compared with scan_en = 0; scan outputs not compared)
+   gatesim      every run passes on the synthesised and the final netlist, from three random starts and from all ones
+   power        power_mw=44.411 (macros 28.36, clock 6.02, leakage 1.25)
+   ir           ir_drop_pct=0.496 (3.1 mV), fed over the 41 M6 pin shapes of each rail
+   structure    in_end unread besides the listed in_empty; both are now listed with their reason
+
+Power and drop rest on the SRAMs' typical-only views and the specification's macro power, so they are estimates.

@@ -162,3 +162,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 66,266
      - 9,879.0
+   * - TG1 (belchen_enc_route.rst)
+     - fbf7c95
+     - belchen_enc
+     - global route, stopped
+     - 
+     - 
+     - 
+     - overflow left after 30 congestion iterations; stopped after 42 min of a second round
+     - 
+     - 66,266
+     - 9,879.0
