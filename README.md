@@ -6,28 +6,33 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ![Placed enc_port partition](runs/enc_port_place.png)
 
-*The placed partition: template macros in the west and east columns, option macros at their south ends, logic in the central channel (run P1).*
+*The placed partition on the current floorplan: template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel (run P2).*
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit `ca905c5` and later runs named in the table; each run is recorded in `runs/`.
+The design is **not signed off** at either level. RTL freeze is not declared.
+The figures come from the runs named in the table, each recorded in `runs/` with its commit; the table itself was written at commit `fbf7c95`.
+Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, partition placed | WNS +57.6 ps, TNS 0 (ideal clocks, SRAM timing an estimate) | P1 |
-| line rate at least 200 Gb/s per port | 270.71 Gb/s (bench workload, depth 9) | bench, commit 9757ffc |
-| latency at most 15 cycles | 12 at depth 9; 14 at the chosen depth 11 | bench |
+| core clock 941 ps at SS with OCV, and hold at FF | partition routed on the first floorplan: setup -13.3 ps, hold -4.3 ps in sign-off; top not met (-273.7 ps after its clock tree) | R1, TC4 |
+| line rate at least 200 Gb/s per port | 270.51 Gb/s | B1 |
+| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3) | B1 |
 | partition about 26,000 cells | 24,327 synthesised at depth 11 | S1 |
 | top about 16,000 cells | 38,778 synthesised (cause in doc/spec.rst) | S1 |
-| SLVT at most 25% of cells | 0.0% at placement | P1 |
-| partition utilisation 48% | 48.3% at placement | P1 |
-| channels at most 8 um | 7.83 um | top floorplan |
-| outline about 5:1 | 4.29:1 (open) | top floorplan |
-| static IR drop 3% (1% partition, 2% top) | not run yet | |
+| SLVT at most 25% of cells | partition 0.0%, top 1.1% at placement | P2, T4 |
+| partition utilisation 48% | 48.1% at placement | P2 |
+| channels at most 8 um | 7.78 um | P2 |
+| outline about 5:1, partitions in one row | 5.05:1 (1,171.9 x 232.2 um floorplan) | P2 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6 with supply pins on M6; top not routed | R1 |
+| static IR drop 1% in the partition, 2% at the top | partition 0.50%; top not run | R1 |
+| DRC and LVS | partition clean on the first floorplan; top not run | R1 |
+| testbench, coverage, mutants | 12 runs pass; coverage passes; mutants 27/30 and 18/20 (top), 30/30 and 18/20 (partition) | B1 |
 | ECO on the late kit | not started | |
 
-Closed: specification, interface and review documents; RTL of both levels; reference model; testbench; constraints for both modes; synthesis; partition floorplan and placement; top floorplan and global placement.
-Open: bench runs that fail (listed in `signoff/pending`), clock trees, routing, GDS and full sign-off at both levels, the outline ratio, IR drop, the late kit ECO and the hand-off views from routed databases.
+Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; partition floorplan, placement, clock tree and routing with a first sign-off run; top floorplan, placement and clock tree.
+Open (each with its figure in `signoff/pending`): the partition's timing and slew misses after routing, which need a repair round on the routed database; routing of the current partition floorplan; the top's clock-gate balance, global route congestion, routing and sign-off; flat timing; the late kit ECO; the hand-off views from final databases.
 
 ## Building
 
@@ -38,6 +43,8 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench` at both levels, `--early` at both levels, the flow through global placement of `enc_port` and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
+| `make back_end-enc_port` | partition clock tree, routing, GDS and views |
+| `make back_end-belchen_enc` | the same for the top |
 | `make signoff` | every level from a clean checkout, then `signoff` and the own checks |
 | `make depths` | the bench at every delay depth from 7 to 11 |
 | `make xcheck`, `make scan-check` | four-state reset check and scan shift check |
