@@ -55,3 +55,5 @@ All twelve runs took about 13 s together in the sign-off build on a loaded machi
 Coverage passed (lines, branches and toggles of the partition's and top's RTL) before the extension and was not rerun after it.
 
 A gate-level run of the partition on its synthesised netlist (``--only gatesim``, commit 63f3903) passed every run from three random starts and from all ones: 12 of 13 items, the thirteenth being the final netlist, which did not exist yet.
+
+``make depths`` (commit d154eab) rebuilt the bench with ``DELAY_DEPTH`` 7, 8, 9, 10 and 11 and ran all twelve runs at each depth; every run passed (``depths passed: 7 8 9 10 11``), so the latency follows the depth one for one (``bench_latency_cycles`` = depth + 3) and the header register holds at depths 10 and 11.
