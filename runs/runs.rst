@@ -173,3 +173,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 66,266
      - 9,879.0
+   * - R2 (enc_port_route2.rst)
+     - acce915 (timed at bb8bc73)
+     - enc_port
+     - 6_final, partial sign-off run
+     - +11.8
+     - 0
+     - -5.6 (12 endpoints)
+     - 0
+     - 0 router violations
+     - 33,047
+     - 5,007.8

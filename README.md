@@ -11,12 +11,12 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 ## Status
 
 The design is **not signed off** at either level. RTL freeze is not declared.
-The figures come from the runs named in the table, each recorded in `runs/` with its commit; the table itself was written at commit `fbf7c95`.
+The figures come from the runs named in the table, each recorded in `runs/` with its commit; the table itself was written at commit `bb8bc73`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition routed on the first floorplan: setup -13.3 ps, hold -4.3 ps in sign-off; top not met (-273.7 ps after its clock tree) | R1, TC4 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition routed on the current floorplan: setup +11.8 ps, hold -5.6 ps at 12 SRAM write-data pins (FF) in sign-off; top not met (-273.7 ps after its clock tree) | R2, TC4 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | B1 |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3) | B1 |
 | partition about 26,000 cells | 24,327 synthesised at depth 11 | S1 |
@@ -25,14 +25,14 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | partition utilisation 48% | 48.1% at placement | P2 |
 | channels at most 8 um | 7.78 um | P2 |
 | outline about 5:1, partitions in one row | 5.05:1 (1,171.9 x 232.2 um floorplan) | P2 |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6 with supply pins on M6; top not routed | R1 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6 with supply pins on M6 (routing check passes); top not routed | R2 |
 | static IR drop 1% in the partition, 2% at the top | partition 0.50%; top not run | R1 |
-| DRC and LVS | partition clean on the first floorplan; top not run | R1 |
+| DRC and LVS | partition clean on the first floorplan (R1); not run on R2 or the top | R1 |
 | testbench, coverage, mutants | 12 runs pass; coverage passes; mutants 27/30 and 18/20 (top), 30/30 and 18/20 (partition) | B1 |
 | ECO on the late kit | not started | |
 
-Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; partition floorplan, placement, clock tree and routing with a first sign-off run; top floorplan, placement and clock tree.
-Open (each with its figure in `signoff/pending`): the partition's timing and slew misses after routing, which need a repair round on the routed database; routing of the current partition floorplan; the top's clock-gate balance, global route congestion, routing and sign-off; flat timing; the late kit ECO; the hand-off views from final databases.
+Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; partition floorplan, placement, clock tree and routing with sign-off runs on both floorplans; top floorplan, placement and clock tree.
+Open (each with its figure in `signoff/pending`): the partition's hold, slew and clock-slew misses after routing, which need a repair round on the routed database; the top's clock-gate balance, global route congestion, routing and sign-off; flat timing; the late kit ECO; the hand-off views from final databases.
 
 ## Building
 
