@@ -6,7 +6,7 @@ BACK_END_LIB := flow/lib/back_end.tcl $(PNR_LIB) flow/enc_port/setup.tcl constra
 
 back_end_stage = mkdir -p build/enc_port/logs && NUM_THREADS=$(BACK_END_NUM_THREADS) $(1) openroad -no_init -exit $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
-.PHONY: cts-enc_port grt-enc_port route-enc_port final-enc_port views-enc_port back_end-enc_port
+.PHONY: cts-enc_port grt-enc_port route-enc_port repair-enc_port final-enc_port views-enc_port back_end-enc_port
 
 build/enc_port/4_cts.stamp: build/enc_port/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/clock.tcl $(BACK_END_LIB) $(PNR_TOOLS)
@@ -26,7 +26,14 @@ build/enc_port/5_route.stamp: build/enc_port/5_1_grt.odb FORCE
 build/enc_port/5_route.odb: build/enc_port/5_route.stamp
 	$(call back_end_stage,ROUTE_STEP=detail,flow/enc_port/route.tcl,build/enc_port/logs/5_route.log)
 
-build/enc_port/6_final.stamp: build/enc_port/5_route.odb FORCE
+# Repair on the extracted routed database, then incremental routing.
+build/enc_port/5_2_repair.stamp: build/enc_port/5_route.odb FORCE
+	@$(STAMP) $@ $< build/enc_port/5_route.spef flow/enc_port/repair.tcl flow/lib/repair.tcl $(BACK_END_LIB) $(PNR_TOOLS)
+
+build/enc_port/5_2_repair.odb: build/enc_port/5_2_repair.stamp
+	$(call back_end_stage,,flow/enc_port/repair.tcl,build/enc_port/logs/5_2_repair.log)
+
+build/enc_port/6_final.stamp: build/enc_port/5_2_repair.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/finish.tcl $(BACK_END_LIB) $(PNR_TOOLS) --text "$$(klayout -v)"
 
 build/enc_port/6_final.odb build/enc_port/6_final.def build/enc_port/6_final.gds &: build/enc_port/6_final.stamp
@@ -37,7 +44,7 @@ build/enc_port/6_final.odb build/enc_port/6_final.def build/enc_port/6_final.gds
 build/enc_port/views.stamp: build/enc_port/6_final.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/views.tcl $(BACK_END_LIB) $(PNR_TOOLS)
 
-build/enc_port/views/enc_port_SS.lib build/enc_port/views/enc_port_TT.lib build/enc_port/views/enc_port_FF.lib &: build/enc_port/views.stamp
+build/enc_port/views/enc_port.lef build/enc_port/views/enc_port_SS.lib build/enc_port/views/enc_port_TT.lib build/enc_port/views/enc_port_FF.lib &: build/enc_port/views.stamp
 	for corner in SS TT FF; do \
 	    $(call back_end_stage,CORNER=$$corner,flow/enc_port/views.tcl,build/enc_port/logs/views_$$corner.log); \
 	done
@@ -45,6 +52,7 @@ build/enc_port/views/enc_port_SS.lib build/enc_port/views/enc_port_TT.lib build/
 cts-enc_port: build/enc_port/4_cts.odb
 grt-enc_port: build/enc_port/5_1_grt.odb
 route-enc_port: build/enc_port/5_route.odb
+repair-enc_port: build/enc_port/5_2_repair.odb
 final-enc_port: build/enc_port/6_final.gds
 views-enc_port: build/enc_port/views/enc_port_SS.lib
 back_end-enc_port: final-enc_port views-enc_port

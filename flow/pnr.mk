@@ -10,7 +10,7 @@ define openroad_stage
 	openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 endef
 
-.PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan check-floorplan-belchen_enc abstract-enc_port picture-enc_port
+.PHONY: floorplan-enc_port place-gpl-enc_port place-enc_port check-floorplan check-floorplan-belchen_enc picture-enc_port
 .PHONY: floorplan-belchen_enc place-gpl-belchen_enc place-belchen_enc
 
 # PARTITION
@@ -42,20 +42,6 @@ check-floorplan: build/enc_port/3_place.odb
 
 check-floorplan-belchen_enc: build/belchen_enc/3_1_gpl.odb
 	LEVEL=belchen_enc openroad -no_init -exit scripts/check_floorplan.tcl
-
-# Abstract and timing views of the placed partition, one session a corner, so
-# that no view gets another corner's delays.
-build/enc_port/views.stamp: build/enc_port/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/enc_port/abstract.tcl flow/enc_port/setup.tcl constraints/enc_port.func.sdc $(PNR_LIB) $(PNR_TOOLS)
-
-build/enc_port/views/enc_port.lef: build/enc_port/views.stamp
-	mkdir -p build/enc_port/views
-	for corner in FF TT SS; do \
-	    CORNER=$$corner openroad -no_init -exit flow/enc_port/abstract.tcl > build/enc_port/views/abstract_$$corner.log 2>&1 \
-	        || { tail -n 40 build/enc_port/views/abstract_$$corner.log; exit 1; }; \
-	done
-
-abstract-enc_port: build/enc_port/views/enc_port.lef
 
 # The placement stage writes the DEF beside its database.
 runs/enc_port_place.png: build/enc_port/3_place.odb scripts/layout_picture.py

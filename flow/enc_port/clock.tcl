@@ -124,66 +124,10 @@ free_scan_enable
 
 # CLOCK SLEW
 # The builder leaves some leaves with long wires or many gates, up to 80 ps
-# at SS. The driver of every clock net with a pin over 55 ps is upsized one
-# step. Where it is already the largest and the pins are registers' clock
-# pins, those pins get a buffer of their own at their centre. Higher nets
-# are left as they are, since a buffer there would delay every register
-# below.
-set slew_target 55
-set size_ladder {
-    BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24
-    ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
-}
+# at SS, against 60 ps at TT in sign-off.
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set slow_loads {}
-    foreach name [clock_tree_pins] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [get_property $pin slew_max] <= $slew_target} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal]} {
-                dict lappend slow_loads [[$driver getInst] getName] $iterm
-            }
-        }
-    }
-    set changed 0
-    dict for {name loads} $slow_loads {
-        set inst [[level_block] findInst $name]
-        regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour
-        if {[dict exists $size_ladder $size]} {
-            $inst swapMaster [[ord::get_db] findMaster [dict get $size_ladder $size]_$flavour]
-            incr changed
-            continue
-        }
-        set leaf 1
-        foreach iterm $loads {
-            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 0
-            }
-        }
-        if {!$leaf} {
-            continue
-        }
-        set x 0
-        set y 0
-        set pins {}
-        foreach iterm $loads {
-            lassign [inst_center [$iterm getInst]] load_x load_y
-            set x [expr {$x + $load_x}]
-            set y [expr {$y + $load_y}]
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set count [llength $loads]
-        insert_buffer -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
-            -buffer_cell BUFx12_ASAP7_75t_L -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
-            -buffer_name clock_split -net_name clock_split
-        incr changed
-    }
-    puts "clock slew round $round: [dict size $slow_loads] drivers over $slew_target ps, $changed changed"
-    if {$changed == 0} {
+    if {[repair_clock_slew 50] == 0} {
         break
     }
 }

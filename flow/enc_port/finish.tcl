@@ -1,5 +1,5 @@
 source flow/lib/back_end.tcl
-open_stage 5_route.odb
+open_stage 5_2_repair.odb
 read_built_sdc
 
 # FILL

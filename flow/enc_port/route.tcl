@@ -4,14 +4,6 @@ source flow/lib/back_end.tcl
 # worst paths are read before detailed routing starts from it.
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 
-# LAYERS
-# Signals on M2-M6 and the tree on M4-M6, as the floorplan set them. M1
-# carries only the cells' pins and the rails.
-proc route_layers {} {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    set_global_routing_layer_adjustment M2-M6 0.25
-}
-
 # Sums the overflow that the congestion report lists, one line an edge.
 proc congestion_summary {file} {
     if {![file exists $file]} {
@@ -69,22 +61,7 @@ if {![grt::have_routes]} {
 set route_args [list -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
     -droute_end_iter 64 -verbose 1]
 
-# A pin without an access point stops the router ten minutes in (DRT-1231),
-# often on nets that nothing touched. Their wires are destroyed and the
-# router runs once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-    if {![regexp {DRT-1231} $message]} {
-        fail "detailed_route: $message"
-    }
-    puts "detailed_route stopped: $message"
-    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
-        set net [[level_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$route_args
-}
+detailed_route_retried $route_args
 
 # ANTENNAS
 # The kit's technology LEF holds no antenna rules and the library no diode,

@@ -44,6 +44,14 @@ proc free_scan_enable {} {
     set_false_path -from [get_ports scan_en]
 }
 
+# LAYERS
+# Signals on M2-M6 and the tree on M4-M6, as the floorplan set them. M1
+# carries only the cells' pins and the rails.
+proc route_layers {} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M6 0.25
+}
+
 # MARGINS
 # Flat timing at the top reads hold inside the partition 4 to 6 ps worse,
 # and 2 ps more cover the step from the flow's parasitics to extraction.
@@ -213,4 +221,86 @@ proc hold_endpoint_kinds {file} {
 proc write_stage {stage} {
     write_db $::build_dir/$stage.odb
     puts "wrote $::build_dir/$stage.odb"
+}
+
+# CLOCK SLEW REPAIR
+# The driver of every clock net with a pin over the target is upsized one
+# step. Where it is already the largest and the slow pins are registers'
+# clock pins, those pins get a buffer of their own at their centre. Higher
+# nets are left as they are, since a buffer there would delay every
+# register below. Returns the number of drivers changed.
+proc repair_clock_slew {target} {
+    set size_ladder {
+        BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24
+        ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
+    }
+    set slow_loads {}
+    foreach name [clock_tree_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin slew_max] <= $target} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict lappend slow_loads [[$driver getInst] getName] $iterm
+            }
+        }
+    }
+    set changed 0
+    dict for {name loads} $slow_loads {
+        set inst [[level_block] findInst $name]
+        regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour
+        if {[dict exists $size_ladder $size]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $size_ladder $size]_$flavour]
+            incr changed
+            continue
+        }
+        set leaf 1
+        foreach iterm $loads {
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $loads {
+            lassign [inst_center [$iterm getInst]] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set count [llength $loads]
+        insert_buffer -net [get_nets [[[lindex $loads 0] getNet] getName]] -load_pins $pins \
+            -buffer_cell BUFx12_ASAP7_75t_L -location [list [um [expr {$x / $count}]] [um [expr {$y / $count}]]] \
+            -buffer_name clock_split -net_name clock_split
+        incr changed
+    }
+    puts "clock slew: [dict size $slow_loads] drivers over $target ps, $changed changed"
+    return $changed
+}
+
+# DETAILED ROUTE
+# A pin without an access point stops the router ten minutes in (DRT-1231),
+# often on nets that nothing touched. Their wires are destroyed and the
+# router runs once more.
+proc detailed_route_retried {route_args} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
+    }
+    if {![regexp {DRT-1231} $message]} {
+        fail "detailed_route: $message"
+    }
+    puts "detailed_route stopped: $message"
+    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+        set net [[level_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_args
 }

@@ -1,0 +1,88 @@
+# ROUTED REPAIR
+# One round of repair on the extracted routed database: clock slew, then
+# slew, capacitance, setup and hold, legalisation of the new and resized
+# cells alone, and routing of the nets whose cells changed.
+proc repair_routed {stage clock_slew route_args} {
+    # SNAPSHOT
+    # Cells that keep their master and place are locked while the new ones are
+    # legalised, and a net is routed again only where its cells changed.
+    set before_cells {}
+    foreach inst [[level_block] getInsts] {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set before_nets {}
+    foreach net [[level_block] getNets] {
+        dict set before_nets [$net getName] [llength [$net getITerms]]
+    }
+
+    global_route -start_incremental
+
+    # CLOCK SLEW
+    repair_clock_slew $clock_slew
+
+    # TIMING REPAIR
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
+    repair_timing -hold -hold_margin $::hold_margin
+
+    # LEGALISATION
+    set changed_cells {}
+    foreach inst [[level_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed_cells $inst
+        }
+    }
+    detailed_placement
+    foreach inst [[level_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    tee -variable placement_report [list check_placement -verbose]
+    if {[regexp {\[ERROR} $placement_report]} {
+        fail "check_placement failed"
+    }
+    global_connect
+
+    # NETS TO ROUTE AGAIN
+    set dirty {}
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    foreach net [[level_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] != [llength [$net getITerms]]} {
+            dict set dirty $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $dirty {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "repair changed [llength $changed_cells] cells, [dict size $dirty] nets, $destroyed wires destroyed"
+    global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+
+    # DETAILED ROUTE
+    detailed_route_retried [list {*}$route_args -output_drc $::report_dir/${stage}_drc.rpt]
+    set antenna_violations [check_antennas -report_file $::report_dir/${stage}_antennas.txt]
+    if {$antenna_violations > 0} {
+        fail "$antenna_violations antenna violations"
+    }
+}
