@@ -74,37 +74,59 @@ foreach half {0 1} {
     }
 }
 
+# STRIP TAPS
+# Each tap feeds the partition's clock pin and two strip taps, one in the
+# north strip beside it and one in the south strip below the partition,
+# reached over the partition on M7. The builder then keeps each tree in
+# one strip, where a tree over both strips put its buffers far from half
+# its sinks (south registers up to 180 ps later than north ones).
+set row_bottom [um [[[[level_block] findInst u_port0] getBBox] yMin]]
+set core_bottom [um [[[level_block] getCoreArea] yMin]]
+set south_y [expr {floor(($core_bottom + $row_bottom) / 2 / $kit_row_height) * $kit_row_height}]
+set strip_taps {}
+for {set index 0} {$index < $partitions} {incr index} {
+    set x [lindex $tap_x $index]
+    set tap_net [dict get $tap_nets $index]
+    dict set strip_taps north$index [add_clock_buffer $trunk_buffer clock_tap${index}_north $tap_net [expr {$x + 4.0}] $trunk_y]
+    dict set strip_taps south$index [add_clock_buffer $trunk_buffer clock_tap${index}_south $tap_net $x $south_y]
+}
+
 # STRIP SINKS
-# Every register and clock gate left on clk moves to the tap nearest in x,
-# so that each tap serves the strips above and below its partition (the
-# west column goes to tap 0).
+# Every register and clock gate left on clk moves to the strip tap of its
+# strip nearest in x. The west column's few clk registers (configuration
+# writer, synchronisers) go to the north tap of partition 0, since a south
+# tree that also reached up the column came out 100 ps late.
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set column_edge [um [[[[level_block] findInst u_port0] getBBox] xMin]]
 set moved 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match clock_pin [$inst getName]]} {
+    if {[$inst getName] eq "clock_pin"} {
         continue
     }
     lassign [inst_center $inst] x y
     set x [um $x]
+    set y [um $y]
     set best 0
     for {set index 1} {$index < $partitions} {incr index} {
         if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $best])} {
             set best $index
         }
     }
+    set strip [expr {$y > $row_middle || $x < $column_edge ? "north" : "south"}]
     $iterm disconnect
-    $iterm connect [dict get $tap_nets $best]
+    $iterm connect [dict get $strip_taps $strip$best]
     incr moved
 }
-puts "trunk: [dict size $tap_nets] taps at y $trunk_y um, $moved sinks moved to them"
+puts "trunk: [dict size $strip_taps] strip taps, north at y $trunk_y um and south at $south_y um, $moved sinks moved to them"
 
 # STRIP TREES
-# The builder works below the taps only, on the ring clock and on every
-# gate's output, so that the trunk stays as drawn. Dummy loads are left out
-# (CTS-0118 with two corners).
+# The builder works below the strip taps only, on the ring clock and on
+# every gate's output, so that the trunk stays as drawn. Dummy loads are
+# left out (CTS-0118 with two corners).
 # The gates' output nets are renamed, since the builder takes the list by
 # name and theirs carry escaped brackets.
-set tree_nets [dict values $tap_nets]
+set tree_nets [dict values $strip_taps]
 lappend tree_nets [[[level_block] findBTerm ring_clk] getNet]
 set gates 0
 foreach inst [[level_block] getInsts] {
@@ -126,98 +148,147 @@ clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12_ASAP7_75t_L -buf_lis
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
     -dont_use_dummy_load -repair_clock_nets
 detailed_placement
-read_built_sdc
-estimate_parasitics -placement
 
-# PARTITION FEEDS
-# Each partition's clock pin must arrive at the mean of the top's own
-# registers less the partition view's insertion delay (max_clock_tree_path
-# at SS). Its feed starts at the latest trunk level that is still early
-# enough and takes delay buffers until it is within one buffer of that.
-set handle [open $macro_lib(enc_port,SS)]
-set view [read $handle]
-close $handle
-if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> insertion]} {
-    fail "no max_clock_tree_path in $macro_lib(enc_port,SS)"
-}
-set register_mean [mean_clock_arrival clk SS]
-set target [expr {$register_mean - $insertion}]
-puts [format "registers' mean arrival %.1f ps, partition insertion %.1f ps, target at the partition pins %.1f ps" $register_mean $insertion $target]
-
-# Latest rising clk arrival at a pin at SS, from the clock's own paths
-# (a pin's arrival property also counts paths that use it as data).
-proc clock_arrival_at {name} {
-    sta::worst_slack_cmd max
-    set pin [get_pins $name]
-    set latest {}
-    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-        lassign $key clock corner edge
-        if {$clock eq "clk" && $corner eq "SS" && $edge eq "rise"} {
-            set latest [expr {$latest eq {} ? $time : max($latest, $time)}]
-        }
-    }
-    if {$latest eq {}} {
-        fail "no clk arrival at $name"
-    }
-    return [expr {$latest * 1e12}]
-}
-
-proc net_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [clock_arrival_at "[[$iterm getInst] getName]/Y"]
-        }
-    }
-    fail "clock net [$net getName] has no driver"
-}
-
-proc pin_arrival {iterm} {
-    return [clock_arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# The last buffer is a BUFx24, since the placed partition's view gives its
-# clock pin the whole unbuffered clock net (over 500 fF). It takes the tap
-# above the partition, or the quarter node 66 um away where the tap is too
-# late, and delay buffers ahead of it bring the pin to within 8 ps of the
-# target. Levels further up would leave a feed wire of 130 to 450 um with
-# no buffer on it.
-set handle [open $report_dir/4_cts_partition_clocks.txt w]
+# PARTITION PINS
+# Each partition's clock pin takes a BUFx12 below its tap. The routed
+# partition's view gives the pin a single buffer's input.
 for {set index 0} {$index < $partitions} {incr index} {
     set iterm [lindex $partition_clocks $index]
     lassign [pin_centre $iterm] x y
-    set half [expr {$index / 4}]
-    set quarter [expr {$index / 2}]
-    set buffer_y [expr {$trunk_y - 2 * $kit_row_height}]
-    set candidates [list clock_tap$index clock_quarter$quarter]
-    $iterm connect [add_clock_buffer BUFx24_ASAP7_75t_L u_port${index}_clock [[level_block] findNet clock_tap$index] $x $buffer_y]
-    set driver [[level_block] findInst u_port${index}_clock]
-    foreach name $candidates {
-        set feed [[level_block] findNet $name]
-        set input [$driver findITerm A]
-        $input disconnect
-        $input connect $feed
-        estimate_parasitics -placement
-        if {[pin_arrival $iterm] <= $target + 8.0} {
-            break
-        }
-    }
-    set count 0
-    while {[pin_arrival $iterm] < $target - 8.0 && $count < 12} {
-        set input [$driver findITerm A]
-        set upstream [$input getNet]
-        $input disconnect
-        $input connect [add_clock_buffer BUFx4_ASAP7_75t_L u_port${index}_clock_delay$count $upstream $x $buffer_y]
-        estimate_parasitics -placement
-        incr count
-    }
-    set line [format "u_port%d/clk from %s through %d delay buffers, arrival %.1f ps, target %.1f ps" \
-        $index [$feed getName] $count [pin_arrival $iterm] $target]
-    puts $line
-    puts $handle $line
+    $iterm connect [add_clock_buffer BUFx12_ASAP7_75t_L u_port${index}_clock [dict get $tap_nets $index] \
+        $x [expr {$trunk_y - 2 * $kit_row_height}]]
 }
-close $handle
 global_connect
 detailed_placement
+read_built_sdc
+estimate_parasitics -placement
+
+# BALANCE
+# Registers of every strip tap and every partition's registers (pin
+# arrival plus the view's mean insertion delay, midway between its
+# min_clock_tree_path and max_clock_tree_path at SS) are
+# brought to one goal, the latest of them, by delay buffers in front of the
+# strip taps and the partition pin buffers. One measurement gives each
+# feed's count, and a second round corrects it.
+set handle [open $macro_lib(enc_port,SS)]
+set view [read $handle]
+close $handle
+foreach kind {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $view -> tree($kind)]} {
+        fail "no ${kind}_clock_tree_path in $macro_lib(enc_port,SS)"
+    }
+}
+set insertion [expr {($tree(min) + $tree(max)) / 2}]
+puts [format "partition insertion %.1f to %.1f ps, mean %.1f ps" $tree(min) $tree(max) $insertion]
+set ::delay_buffers 0
+
+# Mean SS arrival (ps) of the registers below each strip tap and at each
+# partition pin, keyed by the feed's buffer.
+proc feed_arrivals {strip_taps partitions insertion} {
+    set latencies [dict get [::clock_arrival::latencies] clk]
+    set sums {}
+    dict for {pin corners} $latencies {
+        if {![dict exists $corners SS]} {
+            continue
+        }
+        set time [expr {[dict get $corners SS] * 1e12}]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match u_port* [$inst getName]] && [[$inst getMaster] isBlock]} {
+            dict set sums [$inst getName]_clock [list [expr {$time + $insertion}] 1]
+            continue
+        }
+        set feed [feed_of [[sta::sta_to_db_pin $pin] getNet] $strip_taps]
+        if {$feed eq {}} {
+            continue
+        }
+        lassign [expr {[dict exists $sums $feed] ? [dict get $sums $feed] : {0 0}}] total count
+        dict set sums $feed [list [expr {$total + $time}] [expr {$count + 1}]]
+    }
+    set means {}
+    dict for {feed pair} $sums {
+        lassign $pair total count
+        dict set means $feed [expr {$total / $count}]
+    }
+    return $means
+}
+
+# The strip tap above a clock net, found by walking up through buffers and
+# gates.
+proc feed_of {net strip_taps} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        if {[string match clock_tap*_* [$driver getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+proc add_delay {feed count} {
+    set buffer [[level_block] findInst $feed]
+    lassign [inst_center $buffer] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set input [$buffer findITerm A]
+        set upstream [$input getNet]
+        set name ${feed}_delay[incr ::delay_buffers]
+        $input disconnect
+        $input connect [add_clock_buffer BUFx4_ASAP7_75t_L $name $upstream [um $x] [um $y]]
+    }
+}
+
+# The goal is the partitions' latest mean, fixed in the first round, and
+# a feed that is later keeps its place. A BUFx4 stage adds about 25 ps at
+# SS.
+set delay_step 25.0
+set handle [open $report_dir/4_cts_balance.txt w]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set means [feed_arrivals $strip_taps $partitions $insertion]
+    if {$round == 0} {
+        set goal 0.0
+        dict for {feed mean} $means {
+            if {[string match u_port* $feed]} {
+                set goal [expr {max($goal, $mean)}]
+            }
+        }
+    }
+    set added 0
+    dict for {feed mean} $means {
+        set count [expr {int(floor(($goal - $mean) / $delay_step + 0.5))}]
+        lassign [inst_center [[level_block] findInst $feed]] x y
+        set line [format "round %d %-22s at %6.1f %6.1f um, mean %6.1f ps, goal %6.1f ps, %d delay buffers" \
+            $round $feed [um $x] [um $y] $mean $goal [expr {max(0, $count)}]]
+        puts $line
+        puts $handle $line
+        if {$round < 2 && $count > 0} {
+            add_delay $feed $count
+            incr added $count
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+}
+close $handle
 write_stage 4_1_cts
 
 # TREE REPORTS
@@ -229,11 +300,15 @@ report_stage 4_cts_tree
 
 # TIMING REPAIR
 # The SDC is read again above, so that the port budgets follow the tree.
+# Scan enable reaches every flip-flop and gate and was left unbuffered
+# under case analysis. Freed above, it gets its buffer tree here, since
+# global routing could not resolve it as one net of 15,000 pins.
+repair_design
 without_slvt
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 with_slvt
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
 # Hold repair may take more than the default fifth of the cells in buffers
 # (RSZ-0060), while the gates' branches and the placed partition view's

@@ -127,13 +127,13 @@ detailed_placement
 # TIMING REPAIR
 # Setup at both corners, on LVT first. Hold waits for the tree.
 without_slvt
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 detailed_placement
 estimate_parasitics -placement
 puts [format "after LVT repair: setup WNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 with_slvt
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
     detailed_placement
 }
 optimize_mirroring

@@ -49,7 +49,7 @@ if {$step eq "global"} {
     # REPAIR
     # Only the nets that repair touched are routed again.
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
     detailed_placement
