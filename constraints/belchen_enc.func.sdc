@@ -80,6 +80,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The capture from clk to ring_clk is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Each reset pin is asynchronous to the other clock and enters only that clock's reset synchroniser there. Its input delay counts from a register's clock arrival in its own domain, which -ignore_clock_latency does not take off, so the one-period bound above cannot hold for it. The pin gets half a ring period instead, which keeps the two synchronisers within one ring cycle of each other.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 # The counter snapshot words are held from the snapshot done toggle until the next request, and the ring node samples the word one ring cycle after it sets count_select. The read bus crosses the die and gets that ring period less 500 ps, which stands for the clk insertion at the snapshot registers that -ignore_clock_latency leaves out.
 set_max_delay 4500 -ignore_clock_latency -from [get_cells {u_counters*.g_counter*.snapshot_*}] -to [get_pins {u_ring_node.response_n*/D}]
 
