@@ -40,6 +40,7 @@ synth-belchen_enc: build/belchen_enc/1_synth.v
 # OWN CHECKS
 -include flow/scan.mk
 -include flow/xcheck.mk
+-include flow/checks.mk
 
 # MODEL
 model-test:
@@ -48,10 +49,10 @@ model-test:
 # SIGN-OFF CHECKS
 # Every run writes to a folder of its own, since signoff empties its folder first.
 bench-enc_port:
-	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --only lock,design,bench,mutants --out build/signoff/enc_port.bench
+	signoff run signoff/enc_port.toml $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants --out build/signoff/enc_port.bench
 
 bench-belchen_enc:
-	signoff run signoff/belchen_enc.toml $(SIGNOFF_ARGS) --only lock,design,bench,mutants --out build/signoff/belchen_enc.bench
+	signoff run signoff/belchen_enc.toml $(SIGNOFF_ARGS) --only lock,design,bench,coverage,mutants --out build/signoff/belchen_enc.bench
 
 bench: bench-enc_port bench-belchen_enc
 

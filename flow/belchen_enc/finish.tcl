@@ -20,6 +20,15 @@ if {$step eq "final"} {
     # Both go out before extraction, which drops the router's patches.
     write_stage 6_final
     write_def $build_dir/6_final.def
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $build_dir/6_final.v
 
     # FINAL TIMING
     # One extraction serves both corners, each reading it on its own.
