@@ -450,11 +450,14 @@ Clocks
      - ring node, ring side of the crossings
 
 Uncertainty is 28 ps for setup and 8 ps for hold at every corner.
-``clk`` enters at the centre of the top's north edge and runs as a balanced trunk along the north strip to each partition's clock pin and to the local trees of both strips.
-The top balances the partitions' clock pins against its own port registers using the insertion delay of the partition's timing view.
+``clk`` enters at the centre of the top's north edge and runs as a balanced binary trunk along the north strip to one tap above each partition.
+Each tap feeds the partition's clock pin through one buffer and two strip taps, one in the north strip and one in the south strip below the partition, reached over the partition on M7.
+The tree builder works below the strip taps only, so that no tree spans both strips.
+Delay buffers in front of the strip taps then bring the mean arrival of every strip tap's registers to the mean arrival of the partitions' registers, which is the pin's arrival plus the mean of the view's minimum and maximum clock tree paths at SS.
 The partition's tree is built for the slow corner's slew limit, with the SRAMs' clock pins on the register tree, not on a macro tree of their own.
 ``ring_clk`` has its own small tree in the west column.
-The crossings between the two clocks are bounded by ``set_max_delay -datapath_only`` of one ``clk`` period on the synchroniser inputs and on the qualified data, with the hold check removed.
+The crossings between the two clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period on the synchroniser inputs and on the qualified data, with the hold check removed.
+Each reset pin's path into the other clock's synchroniser has half a ring period instead, since its input delay counts from a register's clock arrival in its own domain.
 
 Budgets
 =======

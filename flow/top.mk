@@ -3,7 +3,7 @@
 # when the content of that database or of its scripts changes. The rules
 # for placement and the helpers they share (top_stage, TOP_LIB) stand in
 # flow/pnr.mk.
-.PHONY: cts-belchen_enc grt-belchen_enc route-belchen_enc final-belchen_enc gds-belchen_enc back_end-belchen_enc
+.PHONY: cts-belchen_enc grt-belchen_enc route-belchen_enc repair-belchen_enc final-belchen_enc gds-belchen_enc back_end-belchen_enc
 
 build/belchen_enc/4_cts.stamp: build/belchen_enc/3_place.odb FORCE
 	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/clock.tcl $(TOP_LIB) $(PNR_TOOLS)
@@ -23,7 +23,13 @@ build/belchen_enc/5_route.stamp: build/belchen_enc/5_1_grt.odb FORCE
 build/belchen_enc/5_route.odb: build/belchen_enc/5_route.stamp
 	$(call top_stage,ROUTE_STEP=detail,flow/belchen_enc/route.tcl,build/belchen_enc/5_route.log)
 
-build/belchen_enc/6_final.stamp: build/belchen_enc/5_route.odb FORCE
+build/belchen_enc/5_2_repair.stamp: build/belchen_enc/5_route.odb FORCE
+	@$(STAMP) $@ $< build/belchen_enc/5_route.spef flow/belchen_enc/repair.tcl flow/lib/repair.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/5_2_repair.odb: build/belchen_enc/5_2_repair.stamp
+	$(call top_stage,,flow/belchen_enc/repair.tcl,build/belchen_enc/5_2_repair.log)
+
+build/belchen_enc/6_final.stamp: build/belchen_enc/5_2_repair.odb FORCE
 	@$(STAMP) $@ $< flow/belchen_enc/finish.tcl $(TOP_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/6_final.odb: build/belchen_enc/6_final.stamp
@@ -36,6 +42,7 @@ build/belchen_enc/6_final.gds: build/belchen_enc/6_final.odb build/enc_port/6_fi
 cts-belchen_enc: build/belchen_enc/4_cts.odb
 grt-belchen_enc: build/belchen_enc/5_1_grt.odb
 route-belchen_enc: build/belchen_enc/5_route.odb
+repair-belchen_enc: build/belchen_enc/5_2_repair.odb
 final-belchen_enc: build/belchen_enc/6_final.odb
 gds-belchen_enc: build/belchen_enc/6_final.gds
 back_end-belchen_enc: gds-belchen_enc

@@ -65,22 +65,25 @@ load_ff = 10
 
 # Bumps stand on a 40 um pitch that alternates the rails, in three rows, so
 # each rail lands on every other M9 strap (80 um) at y = 42, 126 and 210 um.
+# The straps of the current floorplan stand at x = 14.28 + 40k (VDD) and
+# 11.08 + 40k (VSS), k = 0 to 28, on the 1,171.9 um die.
 [power]
 sources.VDD = [
     ["M9", 14.28, 42.0], ["M9", 94.28, 42.0], ["M9", 174.28, 42.0], ["M9", 254.28, 42.0], ["M9", 334.28, 42.0], ["M9", 414.28, 42.0], ["M9", 494.28, 42.0],
     ["M9", 574.28, 42.0], ["M9", 654.28, 42.0], ["M9", 734.28, 42.0], ["M9", 814.28, 42.0], ["M9", 894.28, 42.0], ["M9", 974.28, 42.0], ["M9", 1054.28, 42.0],
-    ["M9", 14.28, 126.0], ["M9", 94.28, 126.0], ["M9", 174.28, 126.0], ["M9", 254.28, 126.0], ["M9", 334.28, 126.0], ["M9", 414.28, 126.0], ["M9", 494.28, 126.0],
-    ["M9", 574.28, 126.0], ["M9", 654.28, 126.0], ["M9", 734.28, 126.0], ["M9", 814.28, 126.0], ["M9", 894.28, 126.0], ["M9", 974.28, 126.0], ["M9", 1054.28, 126.0],
-    ["M9", 14.28, 210.0], ["M9", 94.28, 210.0], ["M9", 174.28, 210.0], ["M9", 254.28, 210.0], ["M9", 334.28, 210.0], ["M9", 414.28, 210.0], ["M9", 494.28, 210.0],
-    ["M9", 574.28, 210.0], ["M9", 654.28, 210.0], ["M9", 734.28, 210.0], ["M9", 814.28, 210.0], ["M9", 894.28, 210.0], ["M9", 974.28, 210.0], ["M9", 1054.28, 210.0],
+    ["M9", 1134.28, 42.0], ["M9", 14.28, 126.0], ["M9", 94.28, 126.0], ["M9", 174.28, 126.0], ["M9", 254.28, 126.0], ["M9", 334.28, 126.0], ["M9", 414.28, 126.0],
+    ["M9", 494.28, 126.0], ["M9", 574.28, 126.0], ["M9", 654.28, 126.0], ["M9", 734.28, 126.0], ["M9", 814.28, 126.0], ["M9", 894.28, 126.0], ["M9", 974.28, 126.0],
+    ["M9", 1054.28, 126.0], ["M9", 1134.28, 126.0], ["M9", 14.28, 210.0], ["M9", 94.28, 210.0], ["M9", 174.28, 210.0], ["M9", 254.28, 210.0], ["M9", 334.28, 210.0],
+    ["M9", 414.28, 210.0], ["M9", 494.28, 210.0], ["M9", 574.28, 210.0], ["M9", 654.28, 210.0], ["M9", 734.28, 210.0], ["M9", 814.28, 210.0], ["M9", 894.28, 210.0],
+    ["M9", 974.28, 210.0], ["M9", 1054.28, 210.0], ["M9", 1134.28, 210.0],
 ]
 sources.VSS = [
     ["M9", 51.08, 42.0], ["M9", 131.08, 42.0], ["M9", 211.08, 42.0], ["M9", 291.08, 42.0], ["M9", 371.08, 42.0], ["M9", 451.08, 42.0], ["M9", 531.08, 42.0],
-    ["M9", 611.08, 42.0], ["M9", 691.08, 42.0], ["M9", 771.08, 42.0], ["M9", 851.08, 42.0], ["M9", 931.08, 42.0], ["M9", 1011.08, 42.0], ["M9", 51.08, 126.0],
-    ["M9", 131.08, 126.0], ["M9", 211.08, 126.0], ["M9", 291.08, 126.0], ["M9", 371.08, 126.0], ["M9", 451.08, 126.0], ["M9", 531.08, 126.0], ["M9", 611.08, 126.0],
-    ["M9", 691.08, 126.0], ["M9", 771.08, 126.0], ["M9", 851.08, 126.0], ["M9", 931.08, 126.0], ["M9", 1011.08, 126.0], ["M9", 51.08, 210.0], ["M9", 131.08, 210.0],
-    ["M9", 211.08, 210.0], ["M9", 291.08, 210.0], ["M9", 371.08, 210.0], ["M9", 451.08, 210.0], ["M9", 531.08, 210.0], ["M9", 611.08, 210.0], ["M9", 691.08, 210.0],
-    ["M9", 771.08, 210.0], ["M9", 851.08, 210.0], ["M9", 931.08, 210.0], ["M9", 1011.08, 210.0],
+    ["M9", 611.08, 42.0], ["M9", 691.08, 42.0], ["M9", 771.08, 42.0], ["M9", 851.08, 42.0], ["M9", 931.08, 42.0], ["M9", 1011.08, 42.0], ["M9", 1091.08, 42.0],
+    ["M9", 51.08, 126.0], ["M9", 131.08, 126.0], ["M9", 211.08, 126.0], ["M9", 291.08, 126.0], ["M9", 371.08, 126.0], ["M9", 451.08, 126.0], ["M9", 531.08, 126.0],
+    ["M9", 611.08, 126.0], ["M9", 691.08, 126.0], ["M9", 771.08, 126.0], ["M9", 851.08, 126.0], ["M9", 931.08, 126.0], ["M9", 1011.08, 126.0], ["M9", 1091.08, 126.0],
+    ["M9", 51.08, 210.0], ["M9", 131.08, 210.0], ["M9", 211.08, 210.0], ["M9", 291.08, 210.0], ["M9", 371.08, 210.0], ["M9", 451.08, 210.0], ["M9", 531.08, 210.0],
+    ["M9", 611.08, 210.0], ["M9", 691.08, 210.0], ["M9", 771.08, 210.0], ["M9", 851.08, 210.0], ["M9", 931.08, 210.0], ["M9", 1011.08, 210.0], ["M9", 1091.08, 210.0],
 ]
 
 [[macro]]

@@ -5,7 +5,7 @@ source flow/belchen_enc/session.tcl
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
 
 if {$step eq "final"} {
-    open_top_stage 5_route.odb
+    open_top_stage 5_2_repair.odb
     read_built_sdc
 
     # FILL

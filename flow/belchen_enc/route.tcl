@@ -112,4 +112,8 @@ write_stage 5_route
 
 # The database goes out first, since extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 report_stage 5_route

@@ -1,0 +1,35 @@
+source flow/belchen_enc/session.tcl
+source flow/lib/repair.tcl
+open_top_stage 5_route.odb
+read_built_sdc
+free_scan_enable
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# PARASITICS
+# Repair reads the extracted values, and nets that it changes are timed
+# from their pins alone until the final extraction (EST-0027).
+if {![grt::have_routes]} {
+    global_route -congestion_iterations 30 -allow_congestion
+}
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage 5_2_repair_initial
+
+# REPAIR
+# Clock pins are held to 55 ps at SS, against 60 ps at TT in sign-off.
+repair_routed 5_2_repair 55 {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1}
+
+check_placed
+report_cells $report_dir/5_2_repair_cells.txt
+write_stage 5_2_repair
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_repair.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_2_repair.spef
+}
+report_stage 5_2_repair
+puts [format "SLVT %.1f%% of cells" [slvt_share]]
