@@ -1,0 +1,44 @@
+# FLAT TIMING AND TARGETS
+# Both read the final databases and views of every level. They have no
+# prerequisites, so that a check never starts a build, and fail on a
+# missing input instead.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+FLAT_DIR := build/checks/flat
+FLAT_TOP_NETLIST ?= build/belchen_enc/6_final.v
+FLAT_TOP_SPEF ?= build/belchen_enc/6_final.spef
+FLAT_PARTITION_NETLIST ?= build/enc_port/views/enc_port.v
+FLAT_PARTITION_SPEF ?= build/enc_port/6_final.spef
+
+TARGETS_DIR := build/checks/targets
+TARGETS_PARTITION_DB ?= build/enc_port/6_final.odb
+TARGETS_TOP_DB ?= build/belchen_enc/6_final.odb
+
+.PHONY: flat-timing targets
+
+# Prints the verdict from a check's log. The check passes only when the
+# tool exits with status 0 and its log has a pass line. A tool that is
+# missing or dies without a verdict gets a fail line here.
+define check_verdict
+grep '^$(2) ' $(1) || true; \
+if [ $$status -ne 0 ] || ! grep -q '^$(2) PASS' $(1); then \
+    grep -q '^$(2) FAIL' $(1) || echo "$(2) FAIL the tool ended with status $$status and no verdict, see $(1)"; \
+    exit 1; \
+fi
+endef
+
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	FLAT_REPORT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	    timeout 18000 sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat.log 2>&1 || status=$$?; \
+	$(call check_verdict,$(FLAT_DIR)/flat.log,FLAT)
+
+targets:
+	mkdir -p $(TARGETS_DIR)
+	status=0; \
+	TARGETS_REPORT_DIR=$(TARGETS_DIR) TARGETS_PARTITION_DB=$(TARGETS_PARTITION_DB) TARGETS_TOP_DB=$(TARGETS_TOP_DB) \
+	    timeout 3600 openroad -no_init -threads 2 -exit scripts/check_targets.tcl > $(TARGETS_DIR)/targets.log 2>&1 || status=$$?; \
+	$(call check_verdict,$(TARGETS_DIR)/targets.log,TARGETS)
