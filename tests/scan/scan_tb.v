@@ -5,43 +5,60 @@ module scan_tb;
     `include "chains.vh"
 
     localparam integer HALF_PERIOD_PS = 5000;
-    localparam integer PATTERN_BITS = 1024;
-    localparam integer MAX_CYCLES = 8192;
+    localparam integer PATTERN_BITS = 256;
+    localparam integer CYCLES = LONGEST_CHAIN + PATTERN_BITS;
 
-    // CHAIN LENGTHS
-    integer longest;
-    integer cycles;
     integer chain;
 
-    initial begin
-        longest = 0;
-        for (chain = 0; chain < CHAINS; chain = chain + 1)
-            if (CHAIN_LENGTHS[32*chain +: 32] > longest)
-                longest = CHAIN_LENGTHS[32*chain +: 32];
-        cycles = longest + PATTERN_BITS;
-    end
-
     // DEVICE
+    // In shift both clock pins carry the scan clock.
     reg                clk = 1'b0;
     reg  [CHAINS-1:0]  scan_in = {CHAINS{1'b0}};
     wire [CHAINS-1:0]  scan_out;
-    wire               in_ready;
-    wire               in_open;
-    wire               out_valid;
-    wire [255:0]       out_data;
-    wire               out_start;
-    wire               out_end;
-    wire [4:0]         out_empty;
-    wire [13:0]        out_len;
-    wire [7:0]         out_tunnel;
-    wire [5:0]         out_optset;
-    wire               cfg_free;
+
+`ifdef SCAN_TOP
+    localparam DESIGN = "belchen_enc";
+
+    belchen_enc dut (
+        .clk            (clk),
+        .rst_n          (1'b1),
+        .ring_clk       (clk),
+        .ring_rst_n     (1'b1),
+        .in_valid       (8'd0),
+        .in_ready       (),
+        .in_data        (2048'd0),
+        .in_start       (8'd0),
+        .in_end         (8'd0),
+        .in_empty       (40'd0),
+        .in_len         (112'd0),
+        .in_tunnel      (64'd0),
+        .in_optset      (48'd0),
+        .out_valid      (),
+        .out_data       (),
+        .out_start      (),
+        .out_end        (),
+        .out_empty      (),
+        .out_len        (),
+        .out_tunnel     (),
+        .out_optset     (),
+        .out_ready      (8'hFF),
+        .ring_in_valid  (1'b0),
+        .ring_in_data   (64'd0),
+        .ring_out_valid (),
+        .ring_out_data  (),
+        .scan_en        (1'b1),
+        .test_mode      (1'b1),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+`else
+    localparam DESIGN = "enc_port";
 
     enc_port dut (
         .clk           (clk),
         .rst_n         (1'b1),
         .in_valid      (1'b0),
-        .in_ready      (in_ready),
+        .in_ready      (),
         .in_data       (256'd0),
         .in_start      (1'b0),
         .in_end        (1'b0),
@@ -49,33 +66,36 @@ module scan_tb;
         .in_len        (14'd0),
         .in_tunnel     (8'd0),
         .in_optset     (6'd0),
-        .in_open       (in_open),
-        .out_valid     (out_valid),
+        .in_open       (),
+        .out_valid     (),
         .out_ready     (1'b1),
-        .out_data      (out_data),
-        .out_start     (out_start),
-        .out_end       (out_end),
-        .out_empty     (out_empty),
-        .out_len       (out_len),
-        .out_tunnel    (out_tunnel),
-        .out_optset    (out_optset),
+        .out_data      (),
+        .out_start     (),
+        .out_end       (),
+        .out_empty     (),
+        .out_len       (),
+        .out_tunnel    (),
+        .out_optset    (),
         .cfg_wr_en     (1'b0),
         .cfg_wr_target (2'd0),
         .cfg_wr_index  (8'd0),
         .cfg_wr_data   (256'd0),
-        .cfg_free      (cfg_free),
+        .cfg_free      (),
         .scan_en       (1'b1),
         .test_mode     (1'b1),
         .scan_in       (scan_in),
         .scan_out      (scan_out)
     );
+`endif
 
     // SHIFT
     // Bit t of a chain's pattern is applied in cycle t and captured at the rising edge that ends it.
     // scan_out is sampled in the same cycle, after the pattern bit is applied, so a chain of
     // length L shows bit t - L in cycle t, inverted when the chain inverts.
-    reg [CHAINS-1:0] applied  [0:MAX_CYCLES-1];
-    reg [CHAINS-1:0] observed [0:MAX_CYCLES-1];
+    // Each chain gets its own random bits first and zeros after them. A flip-flop then toggles only
+    // while the random bits pass it, which shortens the top's simulation.
+    reg [CHAINS-1:0] applied  [0:CYCLES-1];
+    reg [CHAINS-1:0] observed [0:CYCLES-1];
     reg [31:0]       state    [0:CHAINS-1];
     integer          cycle;
 
@@ -92,14 +112,10 @@ module scan_tb;
         for (chain = 0; chain < CHAINS; chain = chain + 1)
             state[chain] = 32'h9E3779B9 * (chain + 1);
         #1;
-        if (cycles > MAX_CYCLES) begin
-            $display("SCAN FAIL enc_port: %0d shift cycles exceed the bench's %0d", cycles, MAX_CYCLES);
-            $fatal(1);
-        end
-        for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+        for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 state[chain] = xorshift(state[chain]);
-                scan_in[chain] = state[chain][0];
+                scan_in[chain] = cycle < PATTERN_BITS ? state[chain][0] : 1'b0;
             end
             applied[cycle] = scan_in;
             #(HALF_PERIOD_PS / 2);
@@ -118,10 +134,20 @@ module scan_tb;
         integer count;
         begin
             count = 0;
-            for (t = delay; t < cycles; t = t + 1)
+            for (t = delay; t < CYCLES; t = t + 1)
                 if (observed[t][which] !== (applied[t - delay][which] ^ inverted[0]))
                     count = count + 1;
             mismatches = count;
+        end
+    endfunction
+
+    function integer reproduces(input integer which, input integer delay, input integer inverted);
+        integer t;
+        begin
+            t = delay;
+            while (t < CYCLES && observed[t][which] === (applied[t - delay][which] ^ inverted[0]))
+                t = t + 1;
+            reproduces = t == CYCLES;
         end
     endfunction
 
@@ -132,14 +158,14 @@ module scan_tb;
         integer found;
         begin
             found = 0;
-            for (delay = 0; delay < cycles - 64 && !found; delay = delay + 1)
+            for (delay = 0; delay <= CYCLES - PATTERN_BITS && !found; delay = delay + 1)
                 for (inverted = 0; inverted < 2 && !found; inverted = inverted + 1)
-                    if (mismatches(which, delay, inverted) == 0) begin
+                    if (reproduces(which, delay, inverted)) begin
                         $display("chain %0d: measured length %0d, %0s", which, delay, inverted ? "inverting" : "not inverting");
                         found = 1;
                     end
             if (!found)
-                $display("chain %0d: no length up to %0d reproduces the pattern", which, cycles - 65);
+                $display("chain %0d: no length up to %0d reproduces the pattern", which, CYCLES - PATTERN_BITS);
         end
     endtask
 
@@ -159,19 +185,22 @@ module scan_tb;
                 misses = mismatches(chain, length, inverted);
                 if (misses == 0) begin
                     $display("chain %0d: %0d flops, %0s, %0d bits returned", chain, length,
-                             inverted ? "inverting" : "not inverting", cycles - length);
+                             inverted ? "inverting" : "not inverting", CYCLES - length);
                 end else begin
                     $display("chain %0d: %0d of %0d bits wrong for the traced length %0d, %0s", chain, misses,
-                             cycles - length, length, inverted ? "inverting" : "not inverting");
+                             CYCLES - length, length, inverted ? "inverting" : "not inverting");
                     measure(chain);
                     failed = failed + 1;
                 end
             end
             if (failed == 0) begin
-                $display("SCAN PASS enc_port: %0d chains, %0d flops, every pattern bit returned", CHAINS, flops);
+                $write("SCAN PASS %0s: %0d chains, %0d flops, lengths", DESIGN, CHAINS, flops);
+                for (chain = 0; chain < CHAINS; chain = chain + 1)
+                    $write(" %0d", CHAIN_LENGTHS[32*chain +: 32]);
+                $display(", every pattern bit returned");
                 $finish;
             end
-            $display("SCAN FAIL enc_port: %0d of %0d chains", failed, CHAINS);
+            $display("SCAN FAIL %0s: %0d of %0d chains", DESIGN, failed, CHAINS);
             $fatal(1);
         end
     endtask
