@@ -1,5 +1,6 @@
 # FOUR-STATE RESET CHECK
 # Netlists are read only where another target has built them, so that this check never starts a synthesis.
+# A netlist run without its netlist fails.
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -15,15 +16,16 @@ cat $(1).log
 grep -q '^XCHECK PASS' $(1).log
 endef
 
-XCHECK_RUNS := xcheck-top-rtl xcheck-port-rtl \
-               $(if $(wildcard $(XCHECK_PORT_NETLIST)),xcheck-port-synth) \
-               $(if $(wildcard $(XCHECK_PORT_NETLIST)),$(if $(wildcard $(XCHECK_TOP_NETLIST)),xcheck-top-synth))
+XCHECK_RUNS := xcheck-top-rtl xcheck-port-rtl xcheck-port-synth xcheck-top-synth
+
+define xcheck_netlist
+[ -f $(1) ] || { echo "XCHECK FAIL $(1) not found, make synth builds it"; exit 1; }
+endef
 
 .PHONY: xcheck xcheck-top-rtl xcheck-port-rtl xcheck-port-synth xcheck-top-synth
 
 # Every run is judged even when an earlier one fails, so that all verdicts are seen.
 xcheck:
-	$(if $(filter xcheck-port-synth,$(XCHECK_RUNS)),,@echo "xcheck: no synthesised netlist, RTL only")
 	status=0; \
 	for run in $(XCHECK_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; \
 	exit $$status
@@ -40,7 +42,7 @@ xcheck-port-rtl:
 
 xcheck-port-synth:
 	mkdir -p $(XCHECK_DIR)
-	test -f $(XCHECK_PORT_NETLIST)
+	$(call xcheck_netlist,$(XCHECK_PORT_NETLIST))
 	sed -E -f tests/models/kit_cells.sed $(XCHECK_PORT_NETLIST) > $(XCHECK_DIR)/enc_port_synth.v
 	iverilog -g2012 -s xcheck_port_tb -o $(XCHECK_DIR)/port_synth.vvp tests/xcheck/xcheck_port_tb.v \
 	    $(XCHECK_DIR)/enc_port_synth.v -f tests/models/gates.f
@@ -49,8 +51,8 @@ xcheck-port-synth:
 # The top's netlist holds enc_port as a macro, so the partition's netlist fills all eight places.
 xcheck-top-synth:
 	mkdir -p $(XCHECK_DIR)
-	test -f $(XCHECK_PORT_NETLIST)
-	test -f $(XCHECK_TOP_NETLIST)
+	$(call xcheck_netlist,$(XCHECK_PORT_NETLIST))
+	$(call xcheck_netlist,$(XCHECK_TOP_NETLIST))
 	sed -E -f tests/models/kit_cells.sed $(XCHECK_PORT_NETLIST) > $(XCHECK_DIR)/top_enc_port_synth.v
 	sed -E -f tests/models/kit_cells.sed $(XCHECK_TOP_NETLIST) > $(XCHECK_DIR)/belchen_enc_synth.v
 	iverilog -g2012 -s xcheck_tb -o $(XCHECK_DIR)/top_synth.vvp tests/xcheck/xcheck_tb.v \
