@@ -83,7 +83,7 @@ ci:
 SIGNOFF_BUILD += synth-enc_port synth-belchen_enc
 
 # Every run and check is judged even when an earlier one fails, so that all verdicts are seen.
-SIGNOFF_CHECKS += scan-check xcheck depths
+SIGNOFF_CHECKS += scan-check xcheck depths flat-timing targets
 
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD)

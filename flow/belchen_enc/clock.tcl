@@ -4,7 +4,7 @@ read_checked_sdc $sdc_files(func)
 
 proc add_clock_buffer {master name input x y} {
     set buffer [odb::dbInst_create [level_block] [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create [level_block] $name]
+    set net [odb::dbNet_create [level_block] ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
@@ -146,7 +146,7 @@ foreach net $tree_nets {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_names -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
-    -dont_use_dummy_load -repair_clock_nets
+    -dont_use_dummy_load -repair_clock_nets -balance_levels
 detailed_placement
 
 # PARTITION PINS
@@ -310,10 +310,16 @@ with_slvt
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
-# Hold repair may take more than the default fifth of the cells in buffers
-# (RSZ-0060), while the gates' branches and the placed partition view's
-# clock pin leave the slices' input paths short.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+# Hold repair is bounded at a tenth of the cells. The gated branches still
+# come out later than the registers on the strip trees, and an unbounded
+# repair stopped at RSZ-0060 after 22,148 buffers, which the strips cannot
+# route. What is left stays for the repair on the routed database.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+    if {![regexp {RSZ-0060} $message]} {
+        fail "hold repair: $message"
+    }
+    puts "hold repair stopped at its buffer bound: $message"
+}
 detailed_placement
 optimize_mirroring
 

@@ -16,6 +16,18 @@ if {$step eq "final"} {
     global_connect
     check_supplies
 
+    # NAMES
+    # A net that shares its name with an instance cannot be written as
+    # Verilog or read back from the SPEF. Such nets take a suffix.
+    set renamed 0
+    foreach net [[level_block] getNets] {
+        if {![$net isSpecial] && [[level_block] findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+            incr renamed
+        }
+    }
+    puts "renamed $renamed nets that shared an instance's name"
+
     # DATABASE AND DEF
     # Both go out before extraction, which drops the router's patches.
     write_stage 6_final
