@@ -96,3 +96,8 @@ The last column names the bench run, own make target or flow run that covers the
      - medium
      - The option macros moved between the template columns above the south strip (core 133.5 x 202 um, top 5.05:1); the variant with them at the north centre was rejected because the key extractor missed timing at global route.
      - ``check-floorplan-belchen_enc`` (outline ratio), run P2
+   * - S7
+     - One core reset synchroniser in the north strip drove every slice, counter and clock-gate enable of the row and the same-cycle ``in_ready`` term, 600 um each way: -281 ps after the top's clock tree (``stage2`` to the counters' gate enables and ``in_ready[7]``).
+     - high
+     - Each port has its own synchroniser beside its slices and counters, which reset from it; the writer and snapshot logic keep the central one. The ports' behaviour in simulation is unchanged.
+     - top bench (reset runs), ``make xcheck``, top placement and clock tree runs

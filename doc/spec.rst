@@ -241,6 +241,8 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low.
 They may change at any time, and each is synchronised inside by ``enc_reset_sync`` (two flip-flops).
+The core reset has one synchroniser for each port, placed beside that port's slices and counters, and one more for the configuration writer and the snapshot logic.
+All of them sample the same pin on the same edges, so they agree except when the pin changes within a flip-flop's resolution window, and then a port may leave reset one cycle apart from the others.
 ASAP7's scan flip-flops have no asynchronous reset, so every reset in the design is synchronous and the clocks must run during reset.
 Control flip-flops are reset; data flip-flops (delay line, staging, header and slice data) are not, since reset valid bits qualify them.
 Reset is ORed into every clock-gate enable, and the register that drives the enable tree resets to open, so that no stalled flip-flop misses its reset edge.

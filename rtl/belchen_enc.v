@@ -78,15 +78,24 @@ module belchen_enc #(
 
     assign handshake_reset_n = core_reset_n & ring_reset_core_n;
 
-    // One reset register stands in front of each partition. Each is kept on its own, since synthesis
-    // would merge the eight into one flip-flop that cannot sit beside every partition.
-    reg [7:0] port_reset_n;
+    // Each port has its own core reset synchroniser beside its slices and counters, since one
+    // synchroniser could not reach the whole row in the cycle that closes in_ready. One reset
+    // register then stands in front of each partition.
+    wire [7:0] port_core_reset_n;
+    reg  [7:0] port_reset_n;
 
     genvar reset_port;
     generate
         for (reset_port = 0; reset_port < 8; reset_port = reset_port + 1) begin : g_port_reset
+            enc_reset_sync u_port_reset_sync (
+                .clk         (clk),
+                .test_mode   (test_mode),
+                .reset_pin_n (rst_n),
+                .reset_n     (port_core_reset_n[reset_port])
+            );
+
             (* keep *) always @(posedge clk) begin
-                port_reset_n[reset_port] <= core_reset_n;
+                port_reset_n[reset_port] <= port_core_reset_n[reset_port];
             end
         end
     endgenerate
@@ -218,7 +227,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice0 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[0]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[0]),
         .in_valid          (in_valid[0]),
@@ -278,7 +287,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice0 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[0]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[0]),
@@ -303,7 +312,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters0 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[0]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[0]),
         .in_ready     (in_ready[0]),
@@ -325,7 +334,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice1 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[1]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[1]),
         .in_valid          (in_valid[1]),
@@ -385,7 +394,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice1 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[1]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[1]),
@@ -410,7 +419,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters1 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[1]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[1]),
         .in_ready     (in_ready[1]),
@@ -432,7 +441,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice2 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[2]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[2]),
         .in_valid          (in_valid[2]),
@@ -492,7 +501,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice2 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[2]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[2]),
@@ -517,7 +526,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters2 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[2]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[2]),
         .in_ready     (in_ready[2]),
@@ -539,7 +548,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice3 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[3]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[3]),
         .in_valid          (in_valid[3]),
@@ -599,7 +608,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice3 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[3]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[3]),
@@ -624,7 +633,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters3 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[3]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[3]),
         .in_ready     (in_ready[3]),
@@ -646,7 +655,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice4 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[4]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[4]),
         .in_valid          (in_valid[4]),
@@ -706,7 +715,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice4 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[4]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[4]),
@@ -731,7 +740,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters4 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[4]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[4]),
         .in_ready     (in_ready[4]),
@@ -753,7 +762,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice5 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[5]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[5]),
         .in_valid          (in_valid[5]),
@@ -813,7 +822,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice5 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[5]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[5]),
@@ -838,7 +847,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters5 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[5]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[5]),
         .in_ready     (in_ready[5]),
@@ -860,7 +869,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice6 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[6]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[6]),
         .in_valid          (in_valid[6]),
@@ -920,7 +929,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice6 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[6]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[6]),
@@ -945,7 +954,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters6 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[6]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[6]),
         .in_ready     (in_ready[6]),
@@ -967,7 +976,7 @@ module belchen_enc #(
         .INPUT_SIDE (1)
     ) u_in_slice7 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[7]),
         .scan_en           (scan_en),
         .window_open       (port_in_open[7]),
         .in_valid          (in_valid[7]),
@@ -1027,7 +1036,7 @@ module belchen_enc #(
         .INPUT_SIDE (0)
     ) u_out_slice7 (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (port_core_reset_n[7]),
         .scan_en           (scan_en),
         .window_open       (1'b0),
         .in_valid          (port_out_valid[7]),
@@ -1052,7 +1061,7 @@ module belchen_enc #(
 
     enc_port_counters u_counters7 (
         .clk          (clk),
-        .rst_n        (core_reset_n),
+        .rst_n        (port_core_reset_n[7]),
         .scan_en      (scan_en),
         .in_valid     (in_valid[7]),
         .in_ready     (in_ready[7]),

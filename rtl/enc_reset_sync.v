@@ -10,7 +10,8 @@ module enc_reset_sync (
     reg stage2;
 
     // The flops have no asynchronous reset, so assertion also waits two edges and the clock must run during reset.
-    always @(posedge clk) begin
+    // Kept, so that synthesis never merges the per-port synchronisers, which share their inputs.
+    (* keep *) always @(posedge clk) begin
         stage1 <= reset_pin_n;
         stage2 <= stage1;
     end
