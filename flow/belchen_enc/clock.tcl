@@ -310,16 +310,10 @@ with_slvt
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
-# Hold repair is bounded at a tenth of the cells. The gated branches still
-# come out later than the registers on the strip trees, and an unbounded
-# repair stopped at RSZ-0060 after 22,148 buffers, which the strips cannot
-# route. What is left stays for the repair on the routed database.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
-    if {![regexp {RSZ-0060} $message]} {
-        fail "hold repair: $message"
-    }
-    puts "hold repair stopped at its buffer bound: $message"
-}
+# An unbounded repair stopped at RSZ-0060 after 22,148 buffers here, since
+# the gated branches still come out later than the registers on the strip
+# trees.
+bounded_hold_repair
 detailed_placement
 optimize_mirroring
 

@@ -50,7 +50,7 @@ if {$step eq "global"} {
     # Only the nets that repair touched are routed again.
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin
+    bounded_hold_repair
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt

@@ -66,3 +66,16 @@ proc check_placed {} {
         fail "illegal partition placement"
     }
 }
+
+# HOLD REPAIR
+# Hold repair is held to a tenth of the cells in buffers. Where it stops
+# there (RSZ-0060), the rest waits for the next stage, since more buffers
+# than the strips can route would stop global routing.
+proc bounded_hold_repair {} {
+    if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10} message]} {
+        if {![regexp {RSZ-0060} $message]} {
+            fail "hold repair: $message"
+        }
+        puts "hold repair stopped at its buffer bound: $message"
+    }
+}
