@@ -120,14 +120,44 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "trunk: [dict size $strip_taps] strip taps, north at y $trunk_y um and south at $south_y um, $moved sinks moved to them"
 
+# RING TAPS
+# The ring node spreads over both strips beside partitions 0 and 1, so
+# ring_clk also gets a north and a south tap, each at the centre of its
+# strip's ring registers, fed from the pin down the west column. One tree
+# over both strips crossed partition 0 (slews up to 342 ps at SS).
+set ring_net [[[level_block] findBTerm ring_clk] getNet]
+set ring_sinks {north {} south {}}
+foreach iterm [$ring_net getITerms] {
+    lassign [inst_center [$iterm getInst]] x y
+    dict lappend ring_sinks [expr {[um $y] > $row_middle ? "north" : "south"}] $iterm
+}
+set ring_taps {}
+foreach strip {north south} {
+    set sinks [dict get $ring_sinks $strip]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set total_x 0
+    foreach iterm $sinks {
+        set total_x [expr {$total_x + [lindex [inst_center [$iterm getInst]] 0]}]
+    }
+    set x [um [expr {$total_x / [llength $sinks]}]]
+    set tap [add_clock_buffer $trunk_buffer ring_tap_$strip $ring_net $x [expr {$strip eq "north" ? $trunk_y : $south_y}]]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    lappend ring_taps $tap
+    puts [format "ring tap %s at x %.1f um, %d sinks" $strip $x [llength $sinks]]
+}
+
 # STRIP TREES
-# The builder works below the strip taps only, on the ring clock and on
+# The builder works below the strip taps only, on the ring taps and on
 # every gate's output, so that the trunk stays as drawn. Dummy loads are
 # left out (CTS-0118 with two corners).
 # The gates' output nets are renamed, since the builder takes the list by
 # name and theirs carry escaped brackets.
-set tree_nets [dict values $strip_taps]
-lappend tree_nets [[[level_block] findBTerm ring_clk] getNet]
+set tree_nets [concat [dict values $strip_taps] $ring_taps]
 set gates 0
 foreach inst [[level_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

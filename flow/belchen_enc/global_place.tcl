@@ -70,29 +70,6 @@ $stage setLocation $x [$row_box yMin]
 $stage setPlacementStatus FIRM
 puts [format "core reset synchroniser at %.3f %.3f um" [um $x] [um [$row_box yMin]]]
 
-# RING COLUMN
-# The ring node and the ring-side reset synchronisers are fenced into the
-# west column, beside the ring ports. Left free, the placer spread them
-# over both strips above and below partition 0, and the ring_clk tree then
-# crossed the partition (clock slews up to 342 ps at SS).
-set column_right [expr {[[[[level_block] findInst u_port0] getBBox] xMin] - [dbu 1.0]}]
-set core [[level_block] getCoreArea]
-set region [odb::dbRegion_create [level_block] ring_column]
-odb::dbBox_create $region [$core xMin] [$core yMin] $column_right [$core yMax]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region ring_column]
-set fenced 0
-foreach inst [[level_block] getInsts] {
-    if {[regexp {^(u_ring_node|u_ring_reset_sync|u_core_reset_ring_sync)\.} [$inst getName]]} {
-        $group addInst $inst
-        incr fenced
-    }
-}
-if {$fenced == 0} {
-    fail "no ring node cells to fence"
-}
-puts "ring column: $fenced cells fenced into x [um [$core xMin]] to [um $column_right] um"
-
 # CHECKS
 if {[check_macros] > 0} {
     fail "illegal partition placement"
