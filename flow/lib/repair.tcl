@@ -38,7 +38,14 @@ proc repair_routed {stage clock_slew route_args} {
             lappend changed_cells $inst
         }
     }
+    # New and resized cells keep one site clear on either side, since a
+    # hold buffer abutting a flip-flop left its scan input without an
+    # access point (DRT-1231) and stopped the router twice in R3.
+    if {[llength $changed_cells] > 0} {
+        set_placement_padding -left 1 -right 1 -instances [get_cells [lmap inst $changed_cells {$inst getName}]]
+    }
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst [[level_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -85,4 +92,37 @@ proc repair_routed {stage clock_slew route_args} {
     if {$antenna_violations > 0} {
         fail "$antenna_violations antenna violations"
     }
+}
+
+# A pin without an access point (DRT-1231) names the pin, not its net. The
+# wires of that pin's net are destroyed as well, and the router gets up to
+# three runs.
+proc detailed_route_retried {route_args} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set output_file $::report_dir/detailed_route_output.txt
+        if {![catch {tee -file $output_file [list detailed_route {*}$route_args]} message]} {
+            return
+        }
+        set handle [open $output_file]
+        set route_output [read $handle]
+        close $handle
+        if {![regexp {DRT-1231} $message]} {
+            fail "detailed_route: $message"
+        }
+        puts "detailed_route stopped (run $attempt): $message"
+        set names [lmap {match name} [regexp -all -inline {net (\S+)} $message] {set name}]
+        foreach {match instance pin} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_output] {
+            set inst [[level_block] findInst [string map {\\ {}} $instance]]
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+                lappend names [[[$inst findITerm $pin] getNet] getName]
+            }
+        }
+        foreach name $names {
+            set net [[level_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    fail "detailed_route stopped three times on pins without access points"
 }
