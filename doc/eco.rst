@@ -1,0 +1,152 @@
+===============
+Late kit ECO
+===============
+
+Belchen-ENC is signed off on the installed ASAP7 kit and then takes the late kit release by ECO.
+The ECO runs on the routed final database of each level, the partition first, then the top.
+RTL, outline, macros and pins stay as they are, and the frozen design's scripts are not changed, so that make still rebuilds the frozen databases.
+One ECO of ``enc_port`` serves all eight placements, since the top instantiates one abstract.
+
+What the late kit changes
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - installed kit
+     - late kit
+   * - cells with drive xp33 or xp67, every flavour (LVT, SLVT, RVT, SRAM)
+     - allowed
+     - banned
+   * - SLVT cells with more than four input pins
+     - allowed
+     - banned
+   * - wire capacitance, M1 to M5
+     - kit values
+     - +12%
+   * - wire capacitance, M6 and M7
+     - kit values
+     - +8%
+
+``scripts/derive_late_kit.py`` derives the release from ``$FLOW_HOME/platforms/asap7`` into ``build/late_kit`` (``make late-kit``).
+Nothing it writes is committed.
+
+- ``dont_use.txt`` lists each banned cell with its reason. It is computed from every cell Liberty file of the kit: the drive is read from the cell name, and inputs are counted from the pin directions, a bundle counting each member pin.
+- ``setRC.tcl`` is the platform's layer RC with the capacitance of M1 to M5 raised by 12% and of M6 and M7 by 8%. The average signal and clock wire settings take 12%, because most wiring lies on M2 to M5.
+- ``rcx_patterns.rules`` is the extraction rules file with the coupling and fringe capacitance of every OVER, UNDER, OVER-UNDER and DIAGUNDER table of those layers raised by the same factors. The rules number the routing layers from 1, which the script maps to layer names from the technology LEF. Resistance tables are copied unchanged.
+
+The script stops with an error when an input is missing, when a table row or a line it does not know cannot be parsed, or when a layer to be scaled has no capacitance.
+
+The derived list holds 195 cells: 156 of fractional drive and 39 SLVT cells with five inputs or more.
+The frozen flow's dont-use list (``flow/lib/dont_use.txt``) already bans 189 of them, so the frozen design holds no banned cell.
+The six others are the SLVT multi-bit flip-flops ``DFFHQNV4Xx1-3`` and ``DFFHQNH2V2Xx1-3`` (four data inputs and a clock), whose Liberty files the flow never reads, so the flow cannot place them either.
+
+How the ECO applies it
+======================
+
+``flow/enc_port/eco.tcl`` and ``flow/belchen_enc/eco.tcl`` run one ECO round on ``build/LEVEL/6_final.odb``:
+
+1. A session of its own (``ECO_STEP=extract``) extracts the frozen wiring with the derived rules, because extraction drops the router's patches from the database it reads.
+2. The derived RC replaces the platform's for the resizer's estimates, with clock wires on M5 as in the frozen flow, and every banned cell is set dont-use on top of the frozen list.
+3. Fill is removed, and that extraction is annotated at SS and FF.
+4. Banned instances are swapped to the same function at the next full drive, in the same flavour where that is allowed, else in LVT. The HB delay cells come only in xp67 and become buffers.
+5. The routed repair round of the frozen flow (``repair_routed`` in ``flow/lib/repair.tcl``) repairs clock slew, slew, capacitance, setup and hold, legalises only the new and changed cells, and routes again only the nets whose cells changed. The swap runs inside that round, after its snapshot, so that swapped cells are legalised and rerouted like resized ones.
+6. The stage stops if any banned instance is left, then fills, checks placement and supplies, and writes ``7_eco.odb``, its DEF, netlist, SPEF (extracted with the derived rules) and GDS.
+
+The top reads the partition's ECO views (``build/enc_port/views_eco``), which ``ECO_STEP=views`` writes from the partition's ECO database, one corner a session, with the derived rules.
+Each view is timed from its SPEF read back into the session, because extraction alone leaves the timer without wire parasitics.
+On the trial database a view written without the read-back gave ``cfg_free`` a clock-to-output of 362 ps at SS and its input pins no capacitance, against 517 ps with it.
+The top's GDS merges the partition's ECO GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - result
+   * - ``late-kit``
+     - ``build/late_kit/{dont_use.txt,setRC.tcl,rcx_patterns.rules}``
+   * - ``eco-enc_port``
+     - ``build/enc_port/7_eco.{odb,def,v,spef,gds}``
+   * - ``views-eco-enc_port``
+     - ``build/enc_port/views_eco/enc_port.lef``, ``enc_port_{SS,TT,FF}.lib``
+   * - ``eco-belchen_enc``
+     - ``build/belchen_enc/7_eco.{odb,def,v,spef,gds}``
+   * - ``signoff-eco-enc_port``, ``signoff-eco-belchen_enc``
+     - sign-off of the ECO databases
+
+``BUILD_DIR`` moves a level's databases, ``LATE_KIT`` the derived kit and ``PARTITION_ECO_DIR`` the partition's ECO views that the top reads.
+Each stage writes ``reports/7_eco_banned.txt`` with the banned-instance count before and after.
+
+Sign-off
+========
+
+``signoff/enc_port.eco.toml`` and ``signoff/belchen_enc.eco.toml`` include the same locked limits as the frozen configurations.
+Every corner extracts with the derived rules (``rcx``), and ``[frozen]`` holds the frozen database as the start and keeps ports, logic, pins, pin order and outline.
+Placement and the clock tree are not frozen, because resized cells move in legalisation and clock slew repair resizes clock buffers.
+No sign-off check knows the banned cells, so their count comes from the ECO stage, which fails on any.
+
+Results
+=======
+
+We developed the partition's ECO on the routed partition of run R2 (its ``6_final.odb``, routed before the flow had a repair round), copied to ``build/eco_trial`` and run with ``BUILD_DIR=build/eco_trial NUM_THREADS=3``.
+Figures are at SS for setup and over SS and FF for hold, from the flow's own reports, with the SRAMs' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen wiring, kit rules
+     - frozen wiring, late rules
+     - after the ECO round
+   * - setup WNS / TNS (ps)
+     - +11.8 / 0
+     - -14.3 / -40.4
+     - +15.6 / 0, repair's own estimate before routing
+   * - hold WNS (ps)
+     - -10.1
+     - -9.9
+     - +8.0, repair's own estimate before routing
+   * - worst clock slew at SS (ps)
+     - 70.9
+     - 77.5
+     - not run (needs the final extraction)
+   * - pins over the slew limit at SS
+     - 19
+     - 67 (and one over capacitance)
+     - not run (31 nets were buffered)
+   * - banned instances
+     - 0
+     - 0
+     - none to swap (the stage's final count was not reached)
+   * - standard cells (no fill)
+     - 33,047
+     - 33,047
+     - about 33,530 (26 slew and 456 hold buffers added)
+
+The late capacitance costs about 26 ps on the worst setup path (``frame_len[3]`` to the key register ``u_key.g_key[4].key_bits[32]``), which runs through several long nets of fanout 8 to 32.
+The repair round resized four cells (three of them to SLVT) to bring setup to +15.6 ps before routing, buffered 31 nets for slew, upsized or split 10 clock drivers over 55 ps, and inserted 456 hold buffers, most at the SRAM write-data pins.
+It changed 499 cells and 972 nets, and the legaliser moved no cell further than 12 um.
+
+The first attempt extracted the frozen wiring in the same session as the repair.
+Extraction drops the router's patches from the wires it reads, and the incremental detailed route then found 847,205 violations at 60% of its first pass and grew past 18 GB, so it was stopped.
+With the extraction in a session of its own the same pass ended with 3,039 violations.
+
+The incremental detailed route then took about 33 minutes a pass on three threads, with 3,039 violations after its first pass and 1,228 after its second.
+Midway through the third pass it stopped on two pins without access points:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_delay.g_stage\[7\].g_group\[0\].data\[53\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_delay.g_stage\[8\].g_group\[1\].data\[29\]$_DFF_P_/D does not have access point
+   detailed_route stopped: DRT-1231
+
+The retry in ``detailed_route_retried`` looks for net names in the message, which names pins, so it destroyed no wire and began the route again from its first pass.
+We stopped the run there, 90 minutes in.
+The round therefore has no routed result, and fill, the outputs and the stage's final timing were not reached.
+The stage can finish once the retry destroys the wires of the nets on the named pins, which the frozen flow's own routed repair round needs as well.
+
+The ECO views were tried on the trial's frozen database standing in for ``7_eco.odb``, at SS only. The step ran clean, and its timing view carries the late parasitics.
+
+The top's ECO has not been run, since no routed top exists yet: its script follows the partition's, and its figures are "not run".
+Neither ECO database has been through ``signoff run`` yet.
