@@ -141,10 +141,11 @@ Midway through the third pass it stopped on two pins without access points:
    [ERROR DRT-1231] Pin u_delay.g_stage\[8\].g_group\[1\].data\[29\]$_DFF_P_/D does not have access point
    detailed_route stopped: DRT-1231
 
-The retry in ``detailed_route_retried`` looks for net names in the message, which names pins, so it destroyed no wire and began the route again from its first pass.
+The retry in ``detailed_route_retried`` of that time looked for net names in the message, which names pins, so it destroyed no wire and began the route again from its first pass.
 We stopped the run there, 90 minutes in.
 The round therefore has no routed result, and fill, the outputs and the stage's final timing were not reached.
-The stage can finish once the retry destroys the wires of the nets on the named pins, which the frozen flow's own routed repair round needs as well.
+The routed repair round has since been changed to keep a site clear beside each new or resized cell and to destroy the wires of the nets on such pins before it routes again.
+The ECO calls that round, so it takes both changes, but it has not been run with them.
 
 The ECO views were tried on the trial's frozen database standing in for ``7_eco.odb``, at SS only. The step ran clean, and its timing view carries the late parasitics.
 
