@@ -23,8 +23,12 @@ set ::clock_tree_built 1
 read_checked_sdc $view_sdc
 
 # PARASITICS
+# Extraction alone leaves the timer without the wires, so the SPEF is read
+# back before the model is written (cfg_free's clock to output at SS was
+# 362 ps without it and 517 ps with it).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/enc_port_$corner.spef
+read_spef $view_dir/enc_port_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name enc_port_$corner -cell_name enc_port $view_dir/enc_port_$corner.lib
