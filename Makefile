@@ -36,6 +36,7 @@ synth-belchen_enc: build/belchen_enc/1_synth.v
 -include flow/pnr.mk
 -include flow/back_end.mk
 -include flow/top.mk
+-include flow/eco.mk
 
 # OWN CHECKS
 -include flow/scan.mk
