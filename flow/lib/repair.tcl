@@ -57,7 +57,7 @@ proc repair_routed {stage clock_slew route_args} {
     }
     global_connect
 
-    # NETS TO ROUTE AGAIN
+    # NETS THAT CHANGED
     set dirty {}
     foreach inst $changed_cells {
         foreach iterm [$inst getITerms] {
@@ -76,9 +76,13 @@ proc repair_routed {stage clock_slew route_args} {
             dict set dirty $name $net
         }
     }
+    # Every signal wire is destroyed, and the router starts again from the
+    # updated guides. Routed incrementally, with only the changed nets
+    # destroyed, R3 stopped three times at DRT-1231 on a scan input beside
+    # the old wiring, 25 minutes into each run.
     set destroyed 0
-    dict for {name net} $dirty {
-        if {[$net getWire] ne "NULL"} {
+    foreach net [[level_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
