@@ -82,5 +82,32 @@ Results
      - -171.0
      - 56,698
      - SLVT 2.3%; clock latency 403.6 to 779.0 ps
+   * - TC8
+     - tree, repaired
+     - -216.0
+     - -5,927.6
+     - -362.3
+     - 55,545
+     - per-port synchronisers, ring taps, 21.6 um north strip; SLVT 0.3%
 
 TC7 predates the per-port synchronisers and the ring taps, so its figures stand for the tree alone.
+
+TC8
+===
+
+TC8 is the flow's run with the per-port synchronisers, the ring taps and the 21.6 um north strip (commit d0a18a5, views of R2, 4 threads).
+Placement came out at -119.6 ps (TNS -1,882.5), against -225.7 ps with the central synchroniser.
+After the tree every strip tap lies within 20 ps of the 606.3 ps goal except the south strip of port 0 (671.3 ps).
+Hold repair stopped at its bound after 5,497 buffers for 13,202 endpoints.
+
+.. code-block:: text
+
+   stage 4_cts setup WNS -216.0 ps TNS -5927.6 ps hold WNS -362.3 ps
+   cells 55545 area 9238.4 um2
+   out_ready[7] (input port clocked by clk) | u_counters7.out_frame$_SDFF_PN0_ -216.0
+   u_out_slice4.head_valid$_SDFFE_PN0P_ | u_out_slice3.g_group[4].skid_bits[22]$_DFF_P_ -70.2   (hold, FF)
+   u_ring_node.response_n[55]$_DFF_P_ | u_ring_node.message[32]$_DFF_P_ -304.1                  (hold, FF)
+
+- The worst setup path is the MAC's ready into the port's output counters: ``out_ready`` enters at the south edge and the placer put the counters in the north strip, so the path crosses the row through a channel.
+- Hold at ``clk`` is -70.2 ps. The ring node spreads along the north strip from the west column to x = 500 um, and its tree still has 440 ps between the response registers and the message registers at FF, which the bounded repair leaves at -304.1 ps.
+- SLVT is 0.3% of cells.

@@ -34,7 +34,15 @@ Fix
 The north strip is now 21.6 um tall, which gives it half as much routing again; the outline goes from 5.05:1 to 4.89:1 (1,171.9 x 239.8 um).
 TG1's extra iterations had been slowed further by the unbuffered scan enable (14,994 pins) and 15,660 hold buffers, which TC7 removed.
 
+TG3
+===
+
+TG3 is the flow's global route of TC8 (21.6 um north strip, 5 threads, then lowered in priority).
+It still ran extra congestion iterations after 30, dropped the trees' non-default rules and started a third round of 30, and had not ended after 50 minutes, when this record was written.
+The taller strip did not remove the overflow, so the strip's height is not the whole cause.
+Candidates for the next runs are the north strip's density around the ring node (x = 100 to 500 um in TG2), the partitions' 575 north pins each (4.3 a micron), and the channels, through which every wire between the strips must pass.
+
 Not done
 ========
 
-TG2's own database was not kept, and no detailed routing started from it.
+Neither TG2 nor TG3 reached detailed routing, which refuses to start from a route with overflow.
