@@ -184,3 +184,47 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations
      - 33,047
      - 5,007.8
+   * - TC7 (belchen_enc_clock2.rst)
+     - c8d8c49
+     - belchen_enc
+     - clock tree, strip taps
+     - -281.0
+     - -201,437.1
+     - -171.0
+     - 
+     - 
+     - 56,698
+     - 9,371.7
+   * - TG2 (belchen_enc_route2.rst)
+     - c8d8c49
+     - belchen_enc
+     - global route probe of TC7
+     - 
+     - 
+     - 
+     - 228,108 after 3 congestion iterations
+     - 
+     - 56,698
+     - 9,371.7
+   * - TC8 (belchen_enc_clock2.rst)
+     - d0a18a5
+     - belchen_enc
+     - clock tree, 21.6 um north strip
+     - -216.0
+     - -5,927.6
+     - -362.3
+     - 
+     - 
+     - 55,545
+     - 9,238.4
+   * - TG3 (belchen_enc_route2.rst)
+     - d0a18a5
+     - belchen_enc
+     - global route, not ended
+     - 
+     - 
+     - 
+     - overflow left after 60 congestion iterations
+     - 
+     - 55,545
+     - 9,238.4
