@@ -38,7 +38,7 @@ TG3
 ===
 
 TG3 is the flow's global route of TC8 (21.6 um north strip, 5 threads, then lowered in priority).
-It still ran extra congestion iterations after 30, dropped the trees' non-default rules and started a third round of 30, and had not ended after 50 minutes, when this record was written.
+It still ran extra congestion iterations after 30, dropped the trees' non-default rules and started a third round of 30, and was stopped after 80 minutes in a fourth round, with no overflow figure written.
 The taller strip did not remove the overflow, so the strip's height is not the whole cause.
 Candidates for the next runs are the north strip's density around the ring node (x = 100 to 500 um in TG2), the partitions' 566 north pins each (4.2 a micron), and the channels, through which every wire between the strips must pass.
 

@@ -228,3 +228,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 55,545
      - 9,238.4
+   * - R3 (enc_port_route3.rst)
+     - df14e34
+     - enc_port
+     - 6_final, whole sign-off run
+     - +14.3
+     - 0
+     - -9.2 (17 endpoints at FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 33,068
+     - 5,009.7
