@@ -4,35 +4,42 @@ Belchen-ENC is the VXLAN/Geneve encapsulation engine of a leaf switch's egress p
 It prepends an outer Ethernet, IPv4, UDP and VXLAN or Geneve header, with its lengths, checksum and flow-hashed source port, to every frame that leaves the packet buffer for eight 200GbE MAC ports.
 It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port partition `enc_port` under the top `belchen_enc`, each port moving one 32-byte beat per cycle with a fixed latency of 14 cycles.
 
-![Placed enc_port partition](runs/enc_port_place.png)
+![Routed enc_port partition](runs/enc_port_routed.png)
 
-*The placed partition on the current floorplan: template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel (run P2).*
+*The routed partition (run R3): template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel.*
 
 ## Status
 
-The design is **not signed off** at either level. RTL freeze is not declared.
-The figures come from the runs named in the table, each recorded in `runs/` with its commit; the table itself was written at commit `bb8bc73`.
+The design is **not signed off** at either level.
+The partition passes 24 of the sign-off command's checks and misses hold at 17 scan inputs by up to 9.2 ps and the slew limit on 16 pins (run R3).
+The top is placed with its clock tree but not routed, because its global route keeps overflow (runs TG2, TG3).
+
+**RTL freeze** is declared at commit `d357d34`, the last RTL change (one core reset synchroniser per port, review item S7).
+The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
+After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits, and this table was written at commit `cf40c13`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition routed on the current floorplan: setup +11.8 ps, hold -5.6 ps at 12 SRAM write-data pins (FF) in sign-off; top not met (-273.7 ps after its clock tree) | R2, TC4 |
-| line rate at least 200 Gb/s per port | 270.51 Gb/s | B1 |
-| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3) | B1 |
-| partition about 26,000 cells | 24,327 synthesised at depth 11 | S1 |
-| top about 16,000 cells | 38,778 synthesised (cause in doc/spec.rst) | S1 |
-| SLVT at most 25% of cells | partition 0.0%, top 1.1% at placement | P2, T4 |
-| partition utilisation 48% | 48.1% at placement | P2 |
-| channels at most 8 um | 7.78 um | P2 |
-| outline about 5:1, partitions in one row | 5.05:1 (1,171.9 x 232.2 um floorplan) | P2 |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M1-M6 with supply pins on M6 (routing check passes); top not routed | R2 |
-| static IR drop 1% in the partition, 2% at the top | partition 0.50%; top not run | R1 |
-| DRC and LVS | partition clean on the first floorplan (R1); not run on R2 or the top | R1 |
-| testbench, coverage, mutants | 12 runs pass; coverage passes; mutants 27/30 and 18/20 (top), 30/30 and 18/20 (partition) | B1 |
-| ECO on the late kit | not started | |
+| core clock 941 ps at SS with OCV, and hold at FF | partition: setup +14.3 ps at SS; hold -9.2 ps at FF on 17 scan inputs, -3.7 ps at TT on 2. Top: -216.0 ps setup and -362.3 ps hold after its clock tree | R3, TC8 |
+| line rate at least 200 Gb/s per port | 270.51 Gb/s | R3 (bench) |
+| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R3 (bench), B1 |
+| partition about 26,000 cells | 24,323 synthesised, 33,068 placed after scan, tree and repair | R3 |
+| top about 16,000 cells | 38,864 synthesised (cause in doc/spec.rst), 55,545 placed after its tree | TC8 |
+| SLVT at most 25% of cells | partition 1.1% (368 of 33,068 cells), top 0.3% | R3, TC8 |
+| partition utilisation 48% | 45.7% at floorplan, 51.3% routed (cells and macros over core) | R3 |
+| channels at most 8 um | 7.78 um | TC8 |
+| outline about 5:1, partitions in one row | 4.89:1 (1,171.9 x 239.8 um) | TC8 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top not routed | R3 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.52%; top not run | R3 |
+| DRC and LVS | partition passes both; top not run | R3 |
+| testbench, coverage, mutants | 12 runs pass; lines and branches 100%; mutants 30/30 and 18/20 (partition), 27/30 and 18/20 (top) | R3, bench run of d357d34 |
+| ECO on the late kit | late kit derived by script; ECO scripts written, not yet run on a final database | |
 
-Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; partition floorplan, placement, clock tree and routing with sign-off runs on both floorplans; top floorplan, placement and clock tree.
-Open (each with its figure in `signoff/pending`): the partition's hold, slew and clock-slew misses after routing, which need a repair round on the routed database; the top's clock-gate balance, global route congestion, routing and sign-off; flat timing; the late kit ECO; the hand-off views from final databases.
+Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, fill, GDS and per-corner views, with a whole sign-off run; the top's floorplan, placement and clock tree; the own checks (scan shift at both levels, four-state reset, flat timing, targets) and the late kit derivation.
+Open (each with its figure in `signoff/pending`): the partition's last hold and slew misses; the top's global route overflow, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
 
 ## Building
 
@@ -40,14 +47,16 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` at both levels, `--early` at both levels, the flow through global placement of `enc_port` and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--early` at both levels, the flow through global placement of `enc_port` and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
-| `make back_end-enc_port` | partition clock tree, routing, GDS and views |
+| `make back_end-enc_port` | partition clock tree, routing, repair round, fill, GDS and per-corner views |
 | `make back_end-belchen_enc` | the same for the top |
-| `make signoff` | every level from a clean checkout, then `signoff` and the own checks |
+| `make eco-enc_port`, `make eco-belchen_enc` | the late kit ECO on each level's final database |
+| `make signoff` | every level from a clean checkout, ECOs included, then `signoff` and the own checks |
 | `make depths` | the bench at every delay depth from 7 to 11 |
-| `make xcheck`, `make scan-check` | four-state reset check and scan shift check |
+| `make xcheck`, `make scan-check` | four-state reset check and scan shift check at both levels |
+| `make flat-timing`, `make targets` | flat timing of the top with its eight partitions, and the targets that `signoff` does not measure |
 
 `build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
 
@@ -57,4 +66,5 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 - `doc/interface.rst`: ports, ring messages, registers and the outcome of requests that meet.
 - `doc/integration.rst`: views, pin order, clocks, test and power for integration.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/eco.rst`: the late kit and how the ECO applies it.
 - `runs/runs.rst`: the table of runs and their records.
