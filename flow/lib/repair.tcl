@@ -21,12 +21,9 @@ proc repair_routed {stage clock_slew route_args} {
     repair_clock_slew $clock_slew
 
     # TIMING REPAIR
-    # The router starts again from the guides after this repair, which in R3
-    # moved hold by up to 17 ps and left 16 slews over the limit. The round
-    # therefore keeps 20% of the slew limit and 20 ps of hold in hand.
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
-    repair_timing -hold -hold_margin 20
+    repair_timing -hold -hold_margin $::hold_margin
 
     # LEGALISATION
     set changed_cells {}
