@@ -21,9 +21,13 @@ proc repair_routed {stage clock_slew route_args} {
     repair_clock_slew $clock_slew
 
     # TIMING REPAIR
-    repair_design
+    # The router starts again from the guides after this repair, which in R3
+    # moved hold by up to 17 ps and left 16 slews over the limit, so the
+    # round keeps 20% of the slew limit and 12 ps of hold in hand. With
+    # 20 ps, hold repair stopped at RSZ-0060 after 7,092 buffers (R4).
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin 12
 
     # LEGALISATION
     set changed_cells {}
