@@ -46,7 +46,10 @@ Sign-off
 Setup is met at every corner (+14.3 ps at SS), the clock-pin slew is 53.4 ps at TT (R2: 65.6), the port registers lie within 33.8 ps of the mean and pass, and DRC, LVS, routing, gate-level simulation, equivalence, the RTL comparison, power (44.4 mW, an estimate on the SRAMs' typical views) and static drop (0.52%) pass.
 
 The misses left are hold on scan inputs in the aligner at FF and TT (the full reroute after the repair moved hold by up to 17 ps) and 16 slews at SS.
-The next run keeps 20% of the slew limit and 20 ps of hold in hand in the repair round (commit cf40c13).
+
+R4 kept 20% of the slew limit and 20 ps of hold in hand in the repair round.
+Nearly every scan input lies within 20 ps, and hold repair stopped at RSZ-0060 after 7,092 buffers, five minutes into the stage; the change was reverted.
+R5 keeps 12 ps of hold in hand (1,898 endpoints, 2,019 buffers) with the same slew margin.
 
 .. list-table::
    :header-rows: 1
