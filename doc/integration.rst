@@ -8,8 +8,8 @@ The chip sees only the top's ports, listed in the interface description (doc/int
 Views
 =====
 
-``make`` builds every view from the checkout.
-The views of a level are written from its final database.
+``make back_end-enc_port`` builds the partition's views from the checkout, from its final database.
+The top's views are not written yet, since the top has no routed database and its flow no views stage.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,7 @@ The views of a level are written from its final database.
      - ``build/belchen_enc/views/``
 
 Each Liberty view is written in an OpenROAD session of its own with one corner loaded, from an SDC without driving cells, because a session with several corners gives the fast view the slow clock-to-output and a driving cell adds its delay to every arc.
+The session reads back the SPEF that it extracts before it writes the model, since the timer otherwise has no wires.
 The SRAMs have a typical view only, so every timing figure of a view is an estimate.
 
 Partition pin order
@@ -59,7 +60,7 @@ Clocks and resets
 =================
 
 - ``clk`` enters the top at the centre of its north edge and ``ring_clk`` on the west edge. Both clock pins carry the 100 MHz scan clock in shift mode.
-- The top balances the partitions' clock pins against its own port registers with the insertion delay of the partition's timing view.
+- The top balances its strip trees against the partitions with the partition view's clock tree paths: each partition's registers are taken to arrive at the pin's arrival plus the mean of the view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS.
 - ``rst_n`` and ``ring_rst_n`` may be driven asynchronously, must be held for at least 32 ``clk`` and 8 ``ring_clk`` cycles, and need running clocks. ``test_mode`` passes both straight to the logic.
 
 Test
