@@ -40,7 +40,10 @@ TG3
 TG3 is the flow's global route of TC8 (21.6 um north strip, 5 threads, then lowered in priority).
 It still ran extra congestion iterations after 30, dropped the trees' non-default rules and started a third round of 30, and was stopped after 80 minutes in a fourth round, with no overflow figure written.
 The taller strip did not remove the overflow, so the strip's height is not the whole cause.
-Candidates for the next runs are the north strip's density around the ring node (x = 100 to 500 um in TG2), the partitions' 566 north pins each (4.2 a micron), and the channels, through which every wire between the strips must pass.
+
+The placement of TC8 (``runs/belchen_enc_place.png``, drawn from ``3_place.def``) shows it: the north strip is packed solid from about x = 300 to 600 um, above partitions 2 and 3, and nearly empty above the others.
+The placer drew the counters of every port, the writer and the ring node's hold registers towards the middle of the row, where the shared read bus, the broadcast and the central reset meet, so the overflow of TG2 (x = 100 to 500 um) is local density rather than the strip's capacity.
+The next runs must keep each port's counters above their own partition (a region per port, or lower target density in global placement) before the strip's height is judged again.
 
 Not done
 ========
