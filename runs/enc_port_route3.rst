@@ -1,6 +1,6 @@
-===============================================================
-R3: the partition with a repair round on the routed database
-===============================================================
+=====================================================================
+R3 to R5: the partition with a repair round on the routed database
+=====================================================================
 
 R3 is the flow's own build of the partition (``make back_end-enc_port``, 8 to 12 threads) on the current floorplan, with the SDC in which ``out_ready`` keeps 150 ps outside.
 The flow gained a stage, ``5_2_repair``, between detailed routing and finish: it reads the extracted routed database, mends clock-pin slew, slew, capacitance, setup and hold, legalises the new cells alone, and routes again.
@@ -50,6 +50,16 @@ The misses left are hold on scan inputs in the aligner at FF and TT (the full re
 R4 kept 20% of the slew limit and 20 ps of hold in hand in the repair round.
 Nearly every scan input lies within 20 ps, and hold repair stopped at RSZ-0060 after 7,092 buffers, five minutes into the stage; the change was reverted.
 R5 keeps 12 ps of hold in hand (1,898 endpoints, 2,019 buffers) with the same slew margin.
+Its full reroute ended with no violation after eight passes (40 minutes on 14 threads), and ``signoff run signoff/enc_port.toml --record`` at commit 4600232 gives:
+
+.. code-block:: text
+
+   FAIL  slack        fail hold/func/FF: -0.006142 ns (at least 0), u_header.g_final[15].bits[42]$_DFF_P_/QN to
+                      u_header.g_final[8].bits[22]$_DFF_P_/SI; 9 of 15659 endpoints miss, by 0.01613 ns in all
+   SIGNOFF FAIL enc_port (not signed off): 25 passed; failed: slack, electrical
+
+``electrical`` fails only on its pending row, since no pin is over a limit any more, and hold at TT passes.
+The last misses are hold at 9 scan inputs at FF, by 6.1 ps at worst.
 
 .. list-table::
    :header-rows: 1
@@ -57,21 +67,28 @@ R5 keeps 12 ps of hold in hand (1,898 endpoints, 2,019 buffers) with the same sl
    * - figure
      - R2
      - R3
+     - R5
    * - setup WNS at SS
      - +11.8 ps
      - +14.3 ps
+     - +13.1 ps
    * - hold WNS at FF
      - -5.6 ps (12 endpoints)
      - -9.2 ps (17 endpoints)
+     - -6.1 ps (9 endpoints)
    * - pins over the slew limit at SS
      - 19
      - 16
+     - 0
    * - clock-pin slew at TT
      - 65.6 ps
      - 53.4 ps
+     - 56.2 ps
    * - cells placed
      - 33,047
      - 33,068
+     - 34,815
    * - utilisation (cells and macros over core)
      - 
      - 51.3%
+     - 51.7%

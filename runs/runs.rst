@@ -239,3 +239,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 33,068
      - 5,009.7
+   * - R5 (enc_port_route3.rst)
+     - 5d62e57 (signed off at 4600232)
+     - enc_port
+     - 6_final, whole sign-off run
+     - +13.1
+     - 0
+     - -6.1 (9 endpoints at FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 34,815
+     - 5,138.8

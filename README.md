@@ -6,40 +6,40 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ![Routed enc_port partition](runs/enc_port_routed.png)
 
-*The routed partition (run R3): template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel.*
+*The routed partition (run R5): template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel.*
 
 ## Status
 
 The design is **not signed off** at either level.
-The partition passes 24 of the sign-off command's checks and misses hold at 17 scan inputs by up to 9.2 ps and the slew limit on 16 pins (run R3).
+The partition passes 25 of the sign-off command's checks and misses only hold, at 9 scan inputs at FF by up to 6.1 ps (run R5).
 The top is placed with its clock tree but not routed, because its global route keeps overflow (runs TG2, TG3).
 
 **RTL freeze** is declared at commit `d357d34`, the last RTL change (one core reset synchroniser per port, review item S7).
 The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
 After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits, and this table was written at commit `cf40c13`.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R5, built by the flow of commit `5d62e57` and signed off at `4600232`; the commits after it change only documents, run records and the pending list.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition: setup +14.3 ps at SS; hold -9.2 ps at FF on 17 scan inputs, -3.7 ps at TT on 2. Top: -216.0 ps setup and -362.3 ps hold after its clock tree | R3, TC8 |
-| line rate at least 200 Gb/s per port | 270.51 Gb/s | R3 (bench) |
-| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R3 (bench), B1 |
-| partition about 26,000 cells | 24,323 synthesised, 33,068 placed after scan, tree and repair | R3 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition: setup +13.1 ps at SS; hold -6.1 ps at FF on 9 scan inputs, met at TT and SS. Top: -216.0 ps setup and -362.3 ps hold after its clock tree | R5, TC8 |
+| line rate at least 200 Gb/s per port | 270.51 Gb/s | R5 (bench) |
+| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R5 (bench), `make depths` at d357d34 |
+| partition about 26,000 cells | 24,323 synthesised, 34,815 placed after scan, tree and repair | R5 |
 | top about 16,000 cells | 38,864 synthesised (cause in doc/spec.rst), 55,545 placed after its tree | TC8 |
-| SLVT at most 25% of cells | partition 1.1% (368 of 33,068 cells), top 0.3% | R3, TC8 |
-| partition utilisation 48% | 45.7% at floorplan, 51.3% routed (cells and macros over core) | R3 |
+| SLVT at most 25% of cells | partition 1.1% (368 of 33,068 cells, R3), top 0.3% | R3, TC8 |
+| partition utilisation 48% | 45.7% at floorplan, 51.7% routed (cells and macros over core) | R5 |
 | channels at most 8 um | 7.78 um | TC8 |
 | outline about 5:1, partitions in one row | 4.89:1 (1,171.9 x 239.8 um) | TC8 |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top not routed | R3 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.52%; top not run | R3 |
-| DRC and LVS | partition passes both; top not run | R3 |
-| testbench, coverage, mutants | 12 runs pass; lines and branches 100%; mutants 30/30 and 18/20 (partition), 27/30 and 18/20 (top) | R3, bench run of d357d34 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top not routed | R5 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.52%; top not run | R5 |
+| DRC and LVS | partition passes both; top not run | R5 |
+| testbench, coverage, mutants | 12 runs pass; lines and branches 100%; mutants 30/30 and 18/20 (partition), 27/30 and 18/20 (top) | R5, bench run of d357d34 |
 | ECO on the late kit | late kit derived by script; ECO scripts written, not yet run on a final database | |
 
 Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, fill, GDS and per-corner views, with a whole sign-off run; the top's floorplan, placement and clock tree; the own checks (scan shift at both levels, four-state reset, flat timing, targets) and the late kit derivation.
-Open (each with its figure in `signoff/pending`): the partition's last hold and slew misses; the top's global route overflow, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
+Open (each with its figure in `signoff/pending`): the partition's last hold misses; the top's global route overflow, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
 
 ## Building
 
