@@ -121,34 +121,39 @@ foreach iterm [$clock_net getITerms] {
 puts "trunk: [dict size $strip_taps] strip taps, north at y $trunk_y um and south at $south_y um, $moved sinks moved to them"
 
 # RING TAPS
-# The ring node spreads over both strips beside partitions 0 and 1, so
-# ring_clk also gets a north and a south tap, each at the centre of its
-# strip's ring registers, fed from the pin down the west column. One tree
-# over both strips crossed partition 0 (slews up to 342 ps at SS).
+# ring_clk gets one tap for the west column, at the centre of the ring
+# registers there, and one for each strip that holds others, fed from the
+# pin. One tree over both strips crossed partition 0 (slews up to 342 ps
+# at SS); the ring node now stands in the west column (TP7).
 set ring_net [[[level_block] findBTerm ring_clk] getNet]
-set ring_sinks {north {} south {}}
+set ring_sinks {column {} north {} south {}}
 foreach iterm [$ring_net getITerms] {
     lassign [inst_center [$iterm getInst]] x y
-    dict lappend ring_sinks [expr {[um $y] > $row_middle ? "north" : "south"}] $iterm
+    set region [expr {[um $x] < $column_edge ? "column" : ([um $y] > $row_middle ? "north" : "south")}]
+    dict lappend ring_sinks $region $iterm
 }
 set ring_taps {}
-foreach strip {north south} {
-    set sinks [dict get $ring_sinks $strip]
+foreach region {column north south} {
+    set sinks [dict get $ring_sinks $region]
     if {[llength $sinks] == 0} {
         continue
     }
     set total_x 0
+    set total_y 0
     foreach iterm $sinks {
-        set total_x [expr {$total_x + [lindex [inst_center [$iterm getInst]] 0]}]
+        lassign [inst_center [$iterm getInst]] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
     }
     set x [um [expr {$total_x / [llength $sinks]}]]
-    set tap [add_clock_buffer $trunk_buffer ring_tap_$strip $ring_net $x [expr {$strip eq "north" ? $trunk_y : $south_y}]]
+    set y [dict get [dict create column [um [expr {$total_y / [llength $sinks]}]] north $trunk_y south $south_y] $region]
+    set tap [add_clock_buffer $trunk_buffer ring_tap_$region $ring_net $x $y]
     foreach iterm $sinks {
         $iterm disconnect
         $iterm connect $tap
     }
     lappend ring_taps $tap
-    puts [format "ring tap %s at x %.1f um, %d sinks" $strip $x [llength $sinks]]
+    puts [format "ring tap %s at x %.1f um, %d sinks" $region $x [llength $sinks]]
 }
 
 # STRIP TREES
@@ -319,6 +324,76 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
 }
 close $handle
+
+# WRITER SKEW
+# The writer's finish and wait registers and its broadcast clock gates
+# take every partition's cfg_free in one cycle, from both ends of the row,
+# through an eight-way AND: after the tree of TP2 and TP4,
+# u_port0/cfg_free into done_toggle missed by 92 to 108 ps, and into the
+# gates' enables by up to 128 ps in TP5. What those registers launch stays
+# inside the writer, and the broadcast that the gates clock has three
+# cycles to reach the partitions. Their clock pins therefore get BUFx4
+# stages of their own, enough to meet the incoming paths with 10 ps in
+# hand, as far as the outgoing paths keep 20 ps.
+proc worst_path_slack {args} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 {*}$args]
+    if {[llength $paths] == 0} {
+        fail "no timed path for the writer skew ($args)"
+    }
+    # Slack comes in the SDC's unit, ps.
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+estimate_parasitics -placement
+set registers [get_cells {u_cfg_writer.done_toggle* u_cfg_writer.busy* u_cfg_writer.waiting*}]
+set gates [get_cells {u_cfg_writer.g_broadcast*.u_broadcast_gate.u_icg}]
+if {[llength $registers] != 10 || [llength $gates] != 5} {
+    fail "expected 10 writer control registers and 5 broadcast gates, found [llength $registers] and [llength $gates]"
+}
+set clock_pins {}
+set data_pins {}
+foreach pin [get_pins -of_objects [concat $registers $gates]] {
+    switch [get_property $pin lib_pin_name] {
+        CLK {lappend clock_pins $pin}
+        D - ENA {lappend data_pins $pin}
+    }
+}
+set into [worst_path_slack -to $data_pins]
+set out [worst_path_slack -from [concat $registers [get_cells {u_cfg_writer.g_broadcast*.broadcast_bits*}]]]
+set steps [expr {min(int(ceil((10.0 - $into) / $delay_step)), int(floor(($out - 20.0) / $delay_step)))}]
+set line [format "writer skew: incoming %.1f ps, outgoing %.1f ps, %d BUFx4 stages" $into $out [expr {max(0, $steps)}]]
+puts $line
+set handle [open $report_dir/4_cts_writer_skew.txt w]
+puts $handle $line
+close $handle
+if {$steps > 0} {
+    set groups {}
+    foreach pin $clock_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+    set group_index 0
+    dict for {net_name iterms} $groups {
+        set upstream [[level_block] findNet $net_name]
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [inst_center [$iterm getInst]] inst_x inst_y
+            set x [expr {$x + $inst_x / double([llength $iterms])}]
+            set y [expr {$y + $inst_y / double([llength $iterms])}]
+        }
+        for {set step 0} {$step < $steps} {incr step} {
+            set upstream [add_clock_buffer BUFx4_ASAP7_75t_L writer_skew${group_index}_$step $upstream [um $x] [um $y]]
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+        incr group_index
+    }
+    global_connect
+    detailed_placement
+}
 write_stage 4_1_cts
 
 # TREE REPORTS
@@ -333,7 +408,14 @@ report_stage 4_cts_tree
 # Scan enable reaches every flip-flop and gate and was left unbuffered
 # under case analysis. Freed above, it gets its buffer tree here, since
 # global routing could not resolve it as one net of 15,000 pins.
+# Test mode reaches the reset bypass of every synchroniser along the row.
+# Under case analysis repair_design left it one unbuffered net of 14 pins
+# (slews up to 12 ns in TP2), so it is freed for this repair alone; the
+# SDC then holds it again, since freed it would time the bypass.
+unset_case_analysis [get_ports test_mode]
 repair_design
+read_built_sdc
+free_scan_enable
 without_slvt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 with_slvt

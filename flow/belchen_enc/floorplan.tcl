@@ -12,7 +12,10 @@ link_design $design
 # with a west column for the ring node, the crossings and the test ports.
 # Wiring crosses the row only on M7 or in the channels, so each strip must
 # hold its own horizontal wiring. A 14.04 um north strip overflowed global
-# routing (run TG2), and 21.6 um keeps the outline at about 5:1. Each partition origin lies on a multiple of 0.432 um in x and
+# routing (run TG2). At 21.6 um the middle of the strip still carried
+# about 1,000 nets across one vertical cut against about 760 tracks (run
+# TP2), so it is 28.08 um tall, which keeps the outline at 4.76:1, inside
+# the 4.75 to 5.25 that the specification allows. Each partition origin lies on a multiple of 0.432 um in x and
 # 2.16 um in y, so that its pins fall on the top's M3, M4 and M5 tracks and
 # its rows on the top's rows.
 set partition [[ord::get_db] findMaster enc_port]
@@ -22,7 +25,7 @@ set partitions 8
 set x_grid 0.432
 set y_grid 2.16
 set margin 1.08
-set north_strip 21.6
+set north_strip 28.08
 set south_strip 11.88
 set west_column 30.0
 set first_x [expr {ceil(($margin + $west_column) / $x_grid) * $x_grid}]

@@ -1,0 +1,130 @@
+==========================================================
+TP1 to TP7: the top's placement with seeded registers
+==========================================================
+
+TG2 and TG3 showed the north strip packed solid above partitions 2 and 3, where global routing overflowed.
+These runs place the top again from the same floorplan (21.6 um north strip, 1,171.9 x 239.8 um) with the flow's
+``global_place.tcl`` and ``place.tcl`` in a build folder of their own (``BUILD_DIR``), 4 or 8 threads, against the partition
+views of R5.
+
+Where the first placement put the cells
+=======================================
+
+A probe listed the flip-flops of each unit by the name prefix that synthesis keeps (the logic between them is flat and
+anonymous). After the first global placement of TP1, the counters of ports 4 to 7 were centred at x = 468 to 520 um,
+though their partitions stand at x = 604 to 1,170 um:
+
+::
+
+    u_counters4     554 cells  centre   468.0  224.8  x   323.4-  665.9
+    u_counters7     554 cells  centre   504.0  225.4  x   430.5- 1017.7
+    u_ring_node     687 cells  centre   435.5  216.8  x     1.9-  533.2 y   84.0- 229.9
+
+Each port's counters read 17 input and 17 output signals of their own port, but their 64-bit read word, the word
+select and the two snapshot strobes meet the shared read bus, so the placer drew all eight sets to the middle of the row.
+The ring node split between its ports in the west column (message and response registers) and the middle (hold and
+staging registers), 530 um apart, which is the span that gave TC8's ring_clk tree 440 ps of skew.
+
+Seeding
+=======
+
+``global_place.tcl`` now places globally once, then moves each port's counter flip-flops onto an even lattice over their
+own partition in the north strip, in the order of the first placement, and the ring node's flip-flops (with the ring-side
+synchronisers) onto a lattice 80 um wide at the middle of the north strip, beside the writer that their hold registers
+feed. These are held FIRM while global placement runs again, so that the logic between them follows, and are released
+before legalisation.
+
+=====  ==================================================  ==================  ============  =========
+run    seeding                                             setup WNS / TNS     hold WNS      cells
+=====  ==================================================  ==================  ============  =========
+TC8    none (earlier flow)                                 -119.6 / -1,882.5   -28.2         46,066
+TP1    counters, strip from the first placement            -128.1 / -602.9     -37.0         47,961
+TP2    TP1 and the ring node at the middle                 -155.0 / -700.7     -36.7         47,477
+TP3    TP2, output-event registers in the south strip      -73.8 / -760.5      -36.7         48,085
+TP4    TP2, all counter flip-flops north, rst_n bound      +10.0 / 0           -36.8         47,327
+=====  ==================================================  ==================  ============  =========
+
+(``reports/3_place_summary.txt`` of each; setup at SS, ideal clocks.)
+
+- TP1 and TP2: the worst paths ran from ``rst_n`` (west edge) to the port synchronisers' first stages at ports 4 to 7.
+  The buffered wire to port 7 took 555 ps against the 443 ps that the half period outside leaves. The SDC now bounds
+  ``rst_n`` into the nine first stages by one clk period after the half period outside (``set_max_delay 1411``, reason
+  in the SDC): the pin is asynchronous and the nine synchronisers already release up to a cycle apart.
+- TP3 seeded the output-event registers (``out_frame``, ``out_bytes``) in the south strip beside ``out_ready``; the
+  registered event then missed by 74 ps on its way north into the 32-bit adders, so TP4 keeps them with the counters.
+- TP2's tree stage (``clock.tcl``) gave setup -115.3 ps (``rst_n`` into the central synchroniser, now under the same
+  bound) and -108.0 ps from ``u_port0/cfg_free`` (545 ps clock to output in the partition's view) into the writer at
+  the middle of the row, and showed ``test_mode`` as one unbuffered net of 14 pins across the row (slews up to 12 ns),
+  which repair_design skips under case analysis. ``clock.tcl`` now frees it for that repair alone.
+
+Global routing of TP2
+=====================
+
+A probe routed TP2's tree database globally (``global_route -congestion_iterations 2 -allow_congestion``, no pin access,
+4 threads, 11 minutes):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1617613        573346           35.44%            25 /  1 / 17643
+    M3             2035447        616273           30.28%             2 /  7 / 66559
+    M4             1570300        492294           31.35%            15 /  1 / 9401
+    M5             1491345        117893            7.91%             1 /  6 / 6955
+    M6              970404        299773           30.89%             9 /  0 / 3633
+    M7              953980         10001            1.05%             0 /  2 / 755
+    Total          8639089       2109580           24.42%            52 / 17 / 104946
+
+Less than half of TG2's 228,108, but 39,000 of the report's units lay over partition 3 just below the north strip
+(x = 500 to 650 um): the strip's own wiring spilled there. A second probe counted the nets that cross one vertical cut
+of the north strip: about 675 at x = 300 and 700 um, and 1,039 at x = 575 um, where the ring node's own nets (185), the
+broadcast, the read bus and the ring ports meet. The strip offers about 760 horizontal tracks after the 25% adjustment.
+
+TP5 to TP7
+==========
+
+- TP5 widened the ring node's lattice to 200 um and placed the second pass at a density of 45% with routability-driven
+  inflation: the overflow stayed at the middle (its probe: 160,000 units, M3 102,926), and the writer, spread with the
+  node, missed by 183 ps from ``u_port0/cfg_free``.
+- TP6 seeded the ring node in the south strip below the middle, the writer's 266 broadcast registers in the north strip
+  beside it, and the writer's 22 control registers as one 12 um block midway between the cfg_free pins of partitions 0 and
+  7. Horizontal overflow fell to 742 units, but 158,476 units of M3 overflow appeared over the partitions: the
+  node's nets to the north strip ran straight over the partitions, where global routing offers no vertical capacity
+  even on M7 (M7 usage 0.09%).
+- A probe that kept only four of those nets on TP6's database and routed them alone found each one detoured through a
+  channel (x = 597 um) or round the east end (x = 1,170 um) on M2 and M3, with nothing else in the way: global routing
+  does not take M7 over a partition, so every net between the strips must use a channel or the west column.
+- TP6's tree stage added the writer skew (``clock.tcl``): the control registers' and broadcast gates' clock pins got 6
+  BUFx4 stages (incoming -117.7 ps, outgoing +480.1 ps), and the worst setup path became ``out_ready[7]`` into port 7's
+  output-byte register (-31.9 ps). The delayed broadcast registers then missed hold by up to 150 ps on their scan inputs,
+  which the later hold repairs must mend.
+- TP7 puts the ring node in the west column, as the floorplan intends, so that its wiring runs up and down the column,
+  and makes the north strip 28.08 um tall (outline 4.76:1, inside the 4.75 to 5.25 allowed) for about 30% more
+  horizontal tracks.
+
+TP7
+===
+
+Placement met setup (+10.6 ps, ideal clocks). The nets across one vertical cut of the north strip fell to 736 at
+x = 300 um and 744 at x = 575 um, against about 985 tracks in the taller strip. After the tree (writer skew: incoming
+-119.2 ps, outgoing +328.4 ps, 6 stages) setup is -51.6 ps (``out_ready[2]`` into port 2's output-byte register) and
+hold -195.0 ps. The global-route probe (2 congestion iterations, 3 minutes):
+
+::
+
+    M2             1819140        610952           33.58%             3 /  0 / 45
+    M3             2314028        720985           31.16%             0 /  2 / 79118
+    M4             1772329        572458           32.30%             2 /  0 / 56
+    M5             1697085        131402            7.74%             1 /  1 / 7668
+    M6             1093669        339320           31.03%             1 /  0 / 22
+    M7             1089225          2668            0.24%             0 /  0 /  0
+
+Horizontal overflow is gone. What is left is vertical, over the partitions (3,101 units of the report over partition 1,
+2,410 over partition 7): two-pin nets that repair_design buffered from the south strip to the north strip, the output
+events that each port's counters count (``out_valid``, ``out_ready``, ``out_start``, ``out_len``). Global routing still
+sends them straight over a partition, where it offers no capacity.
+
+Two probes on TP7's database kept four of these nets alone and routed them: with every supply strap removed, and with
+the partition's M6 obstruction removed, each still detoured through a channel on M2 and M3 and took no M7. Why global
+routing offers no M7 over a partition is not found yet.
+
+The placement picture ``runs/belchen_enc_place.png`` is TP7's (drawn from its ``3_place.def``).
