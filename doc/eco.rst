@@ -89,7 +89,7 @@ No sign-off check knows the banned cells, so their count comes from the ECO stag
 Results
 =======
 
-We developed the partition's ECO on the routed partition of run R2 (its ``6_final.odb``, routed before the flow had a repair round), copied to ``build/eco_trial`` and run with ``BUILD_DIR=build/eco_trial NUM_THREADS=3``.
+The partition's ECO was developed on the routed partition of run R2 (its ``6_final.odb``, routed before the flow had a repair round), copied to ``build/eco_trial`` and run with ``BUILD_DIR=build/eco_trial NUM_THREADS=3``.
 Figures are at SS for setup and over SS and FF for hold, from the flow's own reports, with the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::

@@ -6,7 +6,7 @@ BACK_END_LIB := flow/lib/back_end.tcl $(PNR_LIB) flow/enc_port/setup.tcl constra
 
 back_end_stage = mkdir -p build/enc_port/logs && NUM_THREADS=$(BACK_END_NUM_THREADS) $(1) openroad -no_init -exit $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
-.PHONY: cts-enc_port grt-enc_port route-enc_port repair-enc_port final-enc_port views-enc_port back_end-enc_port
+.PHONY: cts-enc_port grt-enc_port route-enc_port repair-enc_port hold-enc_port final-enc_port views-enc_port back_end-enc_port
 
 build/enc_port/4_cts.stamp: build/enc_port/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/clock.tcl $(BACK_END_LIB) $(PNR_TOOLS)
@@ -33,7 +33,14 @@ build/enc_port/5_2_repair.stamp: build/enc_port/5_route.odb FORCE
 build/enc_port/5_2_repair.odb: build/enc_port/5_2_repair.stamp
 	$(call back_end_stage,,flow/enc_port/repair.tcl,build/enc_port/logs/5_2_repair.log)
 
-build/enc_port/6_final.stamp: build/enc_port/5_2_repair.odb FORCE
+# Hold ECO on the repaired routed database: hold buffers and their nets alone.
+build/enc_port/5_3_hold.stamp: build/enc_port/5_2_repair.odb FORCE
+	@$(STAMP) $@ $< build/enc_port/5_2_repair.spef flow/enc_port/hold_eco.tcl flow/lib/hold_eco.tcl flow/lib/repair.tcl $(BACK_END_LIB) $(PNR_TOOLS)
+
+build/enc_port/5_3_hold.odb: build/enc_port/5_3_hold.stamp
+	$(call back_end_stage,,flow/enc_port/hold_eco.tcl,build/enc_port/logs/5_3_hold.log)
+
+build/enc_port/6_final.stamp: build/enc_port/5_3_hold.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/finish.tcl $(BACK_END_LIB) $(PNR_TOOLS) --text "$$(klayout -v)"
 
 build/enc_port/6_final.odb build/enc_port/6_final.def build/enc_port/6_final.gds &: build/enc_port/6_final.stamp
@@ -53,6 +60,7 @@ cts-enc_port: build/enc_port/4_cts.odb
 grt-enc_port: build/enc_port/5_1_grt.odb
 route-enc_port: build/enc_port/5_route.odb
 repair-enc_port: build/enc_port/5_2_repair.odb
+hold-enc_port: build/enc_port/5_3_hold.odb
 final-enc_port: build/enc_port/6_final.gds
 views-enc_port: build/enc_port/views/enc_port_SS.lib
 back_end-enc_port: final-enc_port views-enc_port

@@ -83,7 +83,7 @@ TP5 to TP7
 ==========
 
 - TP5 widened the ring node's lattice to 200 um and placed the second pass at a density of 45% with routability-driven
-  inflation: the overflow stayed at the middle (its probe: 160,000 units, M3 102,926), and the writer, spread with the
+  inflation: the overflow stayed at the middle (its probe: 150,044 units, M3 102,926), and the writer, spread with the
   node, missed by 183 ps from ``u_port0/cfg_free``.
 - TP6 seeded the ring node in the south strip below the middle, the writer's 266 broadcast registers in the north strip
   beside it, and the writer's 22 control registers as one 12 um block midway between the cfg_free pins of partitions 0 and

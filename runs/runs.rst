@@ -250,3 +250,58 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 34,815
      - 5,138.8
+   * - TP2 (belchen_enc_place3.rst)
+     - variant before 9f5a0c5
+     - belchen_enc
+     - clock tree, global-route probe
+     - -115.3
+     - -2,471.3
+     - -69.9
+     - 104,946 after 2 congestion iterations
+     - 
+     - 57,338
+     - 9,411.4
+   * - TP5 (belchen_enc_place3.rst)
+     - variant before 9f5a0c5
+     - belchen_enc
+     - clock tree, global-route probe
+     - -183.3
+     - -3,702.4
+     - -71.9
+     - 150,044 after 2 congestion iterations
+     - 
+     - 58,000
+     - 9,497.6
+   * - TP6 (belchen_enc_place3.rst)
+     - variant before 9f5a0c5
+     - belchen_enc
+     - clock tree, global-route probe
+     - -31.9
+     - -1,976.4
+     - -232.4
+     - 174,372 after 2 congestion iterations (nearly all vertical, over the partitions)
+     - 
+     - 59,277
+     - 9,708.1
+   * - TP7 (belchen_enc_place3.rst)
+     - 9f5a0c5
+     - belchen_enc
+     - clock tree, global-route probe and flow global route
+     - -51.6
+     - -1,889.6
+     - -195.0
+     - 86,909 after 2 congestion iterations (123 horizontal)
+     - 
+     - 59,111
+     - 9,619.7
+   * - R6 (enc_port_hold6.rst)
+     - 9f5a0c5 and the hold stage of the next commit
+     - enc_port
+     - 6_final, whole sign-off run
+     - +16.4
+     - 0
+     - -1.9 (7 endpoints at FF, sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 34,822
+     - 5,139.3

@@ -1,5 +1,5 @@
 source flow/lib/back_end.tcl
-open_stage 5_2_repair.odb
+open_stage 5_3_hold.odb
 read_built_sdc
 
 # FILL

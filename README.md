@@ -6,40 +6,40 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ![Routed enc_port partition](runs/enc_port_routed.png)
 
-*The routed partition (run R5): template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel.*
+*The routed partition (run R6): template macros in the west and east columns, option macros side by side above the south strip, logic in the central channel.*
 
 ## Status
 
 The design is **not signed off** at either level.
-The partition passes 25 of the sign-off command's checks and misses only hold, at 9 scan inputs at FF by up to 6.1 ps (run R5).
-The top is placed with its clock tree but not routed, because its global route keeps overflow (runs TG2, TG3).
+The partition passes 26 of the sign-off command's checks and misses only hold at FF, by 1.9 ps on 7 paths from the configuration broadcast ports into a template SRAM's write-data pins (run R6).
+The top is placed with its clock tree but not routed: its global route keeps overflow on the nets that run between the north and south strips, which global routing will not take over a partition (runs TP1 to TP7).
 
 **RTL freeze** is declared at commit `d357d34`, the last RTL change (one core reset synchroniser per port, review item S7).
 The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
 After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R5, built by the flow of commit `5d62e57` and signed off at `4600232`; the commits after it change only documents, run records and the pending list.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R6, built and signed off with the flow of the commit that adds its record (the hold stage's scripts were committed unchanged after the run); the top's come from run TP7 at commit `9f5a0c5`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition: setup +13.1 ps at SS; hold -6.1 ps at FF on 9 scan inputs, met at TT and SS. Top: -216.0 ps setup and -362.3 ps hold after its clock tree | R5, TC8 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition: setup +16.4 ps at SS; hold -1.9 ps at FF on 7 SRAM write-data inputs, met at TT and SS. Top: -51.6 ps setup and -195.0 ps hold after its clock tree, before hold repair | R6, TP7 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | R5 (bench) |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R5 (bench), `make depths` at d357d34 |
-| partition about 26,000 cells | 24,323 synthesised, 34,815 placed after scan, tree and repair | R5 |
-| top about 16,000 cells | 38,864 synthesised (cause in doc/spec.rst), 55,545 placed after its tree | TC8 |
-| SLVT at most 25% of cells | partition 1.1% (368 of 33,068 cells, R3), top 0.3% | R3, TC8 |
-| partition utilisation 48% | 45.7% at floorplan, 51.7% routed (cells and macros over core) | R5 |
-| channels at most 8 um | 7.78 um | TC8 |
-| outline about 5:1, partitions in one row | 4.89:1 (1,171.9 x 239.8 um) | TC8 |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top not routed | R5 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.52%; top not run | R5 |
-| DRC and LVS | partition passes both; top not run | R5 |
+| partition about 26,000 cells | 24,323 synthesised, 34,822 placed after scan, tree and repair | R6 |
+| top about 16,000 cells | 38,864 synthesised (cause in doc/spec.rst), 59,111 placed after its tree | TP7 |
+| SLVT at most 25% of cells | partition 1.1% (368 of 33,068 cells, R3), top 0.3% after its tree | R3, TP7 |
+| partition utilisation 48% | 45.7% at floorplan, 51.7% routed (cells and macros over core) | R5, R6 |
+| channels at most 8 um | 7.78 um | TP7 |
+| outline about 5:1, partitions in one row | 4.76:1 (1,171.9 x 246.2 um) | TP7 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top not routed | R6 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.52%; top not run | R6 |
+| DRC and LVS | partition passes both; top not run | R6 |
 | testbench, coverage, mutants | 12 runs pass; lines and branches 100%; mutants 30/30 and 18/20 (partition), 27/30 and 18/20 (top) | R5, bench run of d357d34 |
 | ECO on the late kit | late kit derived by script; ECO scripts written, not yet run on a final database | |
 
-Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, fill, GDS and per-corner views, with a whole sign-off run; the top's floorplan, placement and clock tree; the own checks (scan shift at both levels, four-state reset, flat timing, targets) and the late kit derivation.
-Open (each with its figure in `signoff/pending`): the partition's last hold misses; the top's global route overflow, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
+Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, a hold ECO stage, fill, GDS and per-corner views, with a whole sign-off run; the top's floorplan, seeded placement and clock tree; the own checks (scan shift at both levels, four-state reset, flat timing, targets) and the late kit derivation.
+Open (each with its figure in `signoff/pending`): the partition's 7 hold misses at FF; the top's global route overflow between the strips, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
 
 ## Building
 
@@ -50,7 +50,7 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--early` at both levels, the flow through global placement of `enc_port` and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
-| `make back_end-enc_port` | partition clock tree, routing, repair round, fill, GDS and per-corner views |
+| `make back_end-enc_port` | partition clock tree, routing, repair round, hold ECO stage, fill, GDS and per-corner views |
 | `make back_end-belchen_enc` | the same for the top |
 | `make eco-enc_port`, `make eco-belchen_enc` | the late kit ECO on each level's final database |
 | `make signoff` | every level from a clean checkout, ECOs included, then `signoff` and the own checks |
