@@ -142,7 +142,7 @@ Midway through the third pass it stopped on two pins without access points:
    detailed_route stopped: DRT-1231
 
 The retry in ``detailed_route_retried`` of that time looked for net names in the message, which names pins, so it destroyed no wire and began the route again from its first pass.
-We stopped the run there, 90 minutes in.
+The run was stopped there, 90 minutes in.
 The round therefore has no routed result, and fill, the outputs and the stage's final timing were not reached.
 The routed repair round has since been changed to keep a site clear beside each new or resized cell and to destroy the wires of the nets on such pins before it routes again.
 The ECO calls that round, so it takes both changes, but it has not been run with them.

@@ -423,7 +423,7 @@ The first synthesis (run S1 in runs/, yosys with ABC mapping for delay at 941 ps
      - 242
 
 Depth 11 comes nearest the planned 26,000 cells, so ``DELAY_DEPTH`` is 11 and L is 14, within the limit of 15.
-The partition stays about 1,700 cells under the estimate, which we keep as measured.
+The partition stays about 1,700 cells under the estimate, which stands as measured.
 
 The top's own logic is 2.4 times the requirements' 16,000 and 1.3 to 1.6 times the contents-based estimate.
 The kit has no two-input multiplexer cell and its flip-flops have only an inverted output, so every slice bit costs a flip-flop and about two gates, and the 32 64-bit counters with their snapshots cost about 1,400 gates a port.

@@ -8,7 +8,7 @@ Every figure that depends on the partition rests on those views and is an estima
 Constraints
 ===========
 
-T1 had left three questions in the func SDC, which we settled first:
+T1 had left three questions in the func SDC, settled first:
 
 - Scan outputs. In func they show the last flip-flop of each chain and nobody samples them, so their setup check is dropped by a false path on ``scan_out[*]`` with that reason, and the hold check stays. Shift mode times them against the 10 ns scan clock with 2.5 ns outside.
 - Counter read bus. The snapshot words are held from the snapshot done toggle until the next request, and the ring node samples the word one ring cycle after it sets ``count_select``. The bus now has ``set_max_delay 4500 -ignore_clock_latency`` from the snapshot registers to ``u_ring_node.response_n*/D``, one ring period less 500 ps for the clk insertion that the option leaves out.
