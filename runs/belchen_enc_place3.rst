@@ -118,13 +118,29 @@ hold -195.0 ps. The global-route probe (2 congestion iterations, 3 minutes):
     M6             1093669        339320           31.03%             1 /  0 / 22
     M7             1089225          2668            0.24%             0 /  0 /  0
 
+The flow's own global route of the same database (``route.tcl``, pin access, 30 congestion iterations a round, 8
+threads) ran three rounds in 54 minutes, dropping the trees' non-default rules after the first, without clearing the
+overflow, and was stopped in its fourth.
+
 Horizontal overflow is gone. What is left is vertical, over the partitions (3,101 units of the report over partition 1,
 2,410 over partition 7): two-pin nets that repair_design buffered from the south strip to the north strip, the output
 events that each port's counters count (``out_valid``, ``out_ready``, ``out_start``, ``out_len``). Global routing still
 sends them straight over a partition, where it offers no capacity.
 
 Two probes on TP7's database kept four of these nets alone and routed them: with every supply strap removed, and with
-the partition's M6 obstruction removed, each still detoured through a channel on M2 and M3 and took no M7. Why global
-routing offers no M7 over a partition is not found yet.
+the partition's M6 obstruction removed, each still detoured through a channel on M2 and M3 and took no M7. The same
+four nets routed by the other global router (``global_route -use_cugr``) went straight up on M7 over their partitions,
+so the missing M7 capacity lies in the default router's model of a hardened block, not in the floorplan or the grid.
+CUGR on the whole of TP7's database (33 s) left 80,595 units of wire overflow on 31,324 nets, with its worst resource
+at the top edge of the north strip, and timing estimates of -3,589 ps from its detours; it was not taken further.
+
+Two more probes bound the default router's problem:
+
+- With every obstruction of the partition's abstract removed, the same four nets took M3 over the partition, but still
+  no M7; the M7 track grid covers the whole die (18,310 tracks at 0.064 um).
+- The 774 nets with pins on both sides of the row's middle (the strip-to-strip nets, the trees' taps and the west
+  column's own nets), routed alone with 10 congestion iterations, still overflowed by 10,024 units, all on M3 and M5,
+  with M7 at 0.30% use: the channels alone do not carry the nets between the strips, so the default router must be
+  given M7 over the partitions, or the other router made to work, before the top can route.
 
 The placement picture ``runs/belchen_enc_place.png`` is TP7's (drawn from its ``3_place.def``).
