@@ -18,7 +18,7 @@ The top is placed with its clock tree but not routed: its global route keeps ove
 The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
 After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R6, built and signed off with the flow of the commit that adds its record (the hold stage's scripts were committed unchanged after the run); the top's come from run TP7 at commit `9f5a0c5`.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R6, built and signed off with the flow of commit `22d594d` (its hold stage was run before that commit and committed unchanged); the top's come from run TP7 at commit `9f5a0c5`, and its global-route findings from the probes recorded at `a7512ee`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
