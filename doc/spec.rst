@@ -532,7 +532,7 @@ Top
 
 - The eight partitions stand in one row, 7.78 um apart, so the top is 8 x 135.6 + 7 x 7.78 + 30 = 1,171.9 um wide (die). With a north strip of 28.1 um and a south strip of 11.9 um around the 204 um partition dies, it is 246.2 um tall, 4.76:1.
 - The north strip holds the input slices, each port's counters above its own partition, the configuration writer's broadcast registers and its control at the middle of the row, and the per-port write strobes. The south strip holds the output slices. The west column of 30 um holds the ring node with its ports, the crossings between ``clk`` and ``ring_clk``, and the test ports. Global placement puts the counters, the ring node and the writer where the wiring draws them, which packed the middle of the north strip (runs TP1 to TP5 in runs/), so the flow seeds their flip-flops in these places and holds them while the rest is placed around them.
-- Horizontal wiring cannot cross a partition (M2, M4 and M6 are the partition's own), and global routing gives the partitions no vertical room either, not even on M7 (run TP6), so wires from strip to strip go through the channels and the west column. Each strip must hold its own horizontal wiring: a north strip of 14 um (5.05:1) overflowed global routing by 228,108 units (run TG2 in runs/), nearly all of it spilled over the partitions, and one of 21.6 um still carried about 1,000 nets across the middle against about 760 tracks (run TP2).
+- Horizontal wiring cannot cross a partition (M2, M4 and M6 are the partition's own), so each strip carries its own; wires from strip to strip cross the partitions on M7. The default global router offers M7 over a hardened block only when a higher layer is in its range, so the top's flow gives it M8 at no capacity (run TP7); detailed routing stays on M1 to M7. A north strip of 14 um (5.05:1) overflowed global routing by 228,108 units (run TG2 in runs/), nearly all of it spilled over the partitions, and one of 21.6 um still carried about 1,000 nets across the middle against about 760 tracks (run TP2).
 - The ring node reads one 64-bit counter word at a time over a shared read bus with a word select (about 75 wires), since 2,048 snapshot bits could not pass along a strip.
 - Layers: signals on M1 to M7 (M7 vertical only, so horizontal top wiring stays in the strips). M8 and M9 carry power only, fed from bump landing points on M9.
 - Static IR drop: 3% per rail in all, shared as 1% to the partition and 2% to the top, since the drops add. Macro power is 2.0 mW per 256x128 and 1.2 mW per 64x256 (10.4 mW per partition). The top's analysis loads each ``enc_port`` instance with the partition's own signed-off power, SRAMs included, and a top run without a partition's power does not pass.

@@ -143,4 +143,28 @@ Two more probes bound the default router's problem:
   with M7 at 0.30% use: the channels alone do not carry the nets between the strips, so the default router must be
   given M7 over the partitions, or the other router made to work, before the top can route.
 
+The cause
+=========
+
+With M8 added to the routing layers at a 100% adjustment (no capacity), the same four nets went straight up on M7 over
+their partitions: the default router withholds M7 over a hardened block only while M7 is its top layer. The
+global-route probe of TP7's database with ``set_routing_layers -signal M2-M8`` and ``set_global_routing_layer_adjustment
+M8 1.0`` (2 congestion iterations, 8 threads):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1819140        621203           34.15%             2 /  0 / 40
+    M3             2314028        631466           27.29%             0 /  0 /  0
+    M4             1772329        571308           32.23%             2 /  0 / 69
+    M5             1697085        127488            7.51%             0 /  0 /  0
+    M6             1093669        322325           29.47%             1 /  0 / 25
+    M7             2835907        111581            3.93%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
+
+M7's resource rose from 1.09 to 2.84 million and the vertical overflow vanished; 134 units of horizontal overflow are
+left after two iterations, and nothing uses M8. The top's flow now routes globally this way (``top_route_layers`` in
+``flow/belchen_enc/session.tcl``, used by global routing, the repair round and the ECO); detailed routing stays on
+M1-M7 by its own ``-top_routing_layer M7``.
+
 The placement picture ``runs/belchen_enc_place.png`` is TP7's (drawn from its ``3_place.def``).

@@ -167,8 +167,7 @@ if {$step eq "eco"} {
     apply_late_kit
     read_built_sdc
     free_scan_enable
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    top_route_layers
     remove_fillers
     set banned_before [llength [banned_instances]]
     puts "late kit: $banned_before banned instances in the frozen database"

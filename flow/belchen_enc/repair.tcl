@@ -3,8 +3,7 @@ source flow/lib/repair.tcl
 open_top_stage 5_route.odb
 read_built_sdc
 free_scan_enable
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+top_route_layers
 
 # PARASITICS
 # Repair reads the extracted values, and nets that it changes are timed

@@ -4,14 +4,6 @@ source flow/belchen_enc/session.tcl
 # worst paths are read before detailed routing starts from it.
 set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 
-# LAYERS
-# Signals on M2-M7 and the trees on M4-M7. M7 runs vertical only, across
-# the partitions, whose own wiring ends at M6. M8 and M9 carry power.
-proc route_layers {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-}
-
 proc congestion_markers {file} {
     if {![file exists $file]} {
         return 0
@@ -26,7 +18,7 @@ if {$step eq "global"} {
     open_top_stage 4_cts.odb
     read_built_sdc
     free_scan_enable
-    route_layers
+    top_route_layers
 
     # GLOBAL ROUTE
     # A route that keeps overflow is still written, with its congestion
@@ -69,7 +61,7 @@ if {$step eq "global"} {
 # DETAILED ROUTE
 open_top_stage 5_1_grt.odb
 read_built_sdc
-route_layers
+top_route_layers
 if {![grt::have_routes]} {
     fail "5_1_grt.odb holds no global routes"
 }

@@ -18,6 +18,20 @@ proc open_top_stage {input} {
     apply_dont_use
 }
 
+# ROUTING LAYERS
+# Signals route on M2-M7 and the trees on M4-M7; M8 and M9 carry power.
+# Global routing is given M8 as well, at no capacity, because with M7 as
+# its top layer it offers M7 no capacity over the partitions: every net
+# between the strips then had to squeeze through the channels, and global
+# routing kept 79,118 units of vertical overflow (run TP7). With M8 above,
+# M7's resource rose from 1.09 to 2.84 million and the vertical overflow
+# vanished. Detailed routing is held to M7 by its own arguments.
+proc top_route_layers {} {
+    set_routing_layers -signal M2-M8 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M8 1.0
+}
+
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # (PSM-0021). These are the extraction rules' values.
 proc set_top_layer_rc {} {
