@@ -167,4 +167,10 @@ left after two iterations, and nothing uses M8. The top's flow now routes global
 ``flow/belchen_enc/session.tcl``, used by global routing, the repair round and the ECO); detailed routing stays on
 M1-M7 by its own ``-top_routing_layer M7``.
 
+The flow's own global route of TP7's database with these layers (``route.tcl``, pin access, 12 threads) ran its 30
+congestion iterations in 22 minutes without clearing the last horizontal overflow and was stopped early in its second
+round. The probe's 95 remaining overflow marks lie in the north strip at x = 350 to 550 um, most at x = 500 to 550 um
+(y = 220 to 240 um), where the broadcast registers, the writer's control and port 3's slice and counters meet: the next
+placement must thin that spot before detailed routing can start.
+
 The placement picture ``runs/belchen_enc_place.png`` is TP7's (drawn from its ``3_place.def``).

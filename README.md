@@ -12,13 +12,13 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 The design is **not signed off** at either level.
 The partition passes 26 of the sign-off command's checks and misses only hold at FF, by 1.9 ps on 7 paths from the configuration broadcast ports into a template SRAM's write-data pins (run R6).
-The top is placed with its clock tree but not routed: its global route keeps overflow on the nets that run between the north and south strips, which global routing will not take over a partition (runs TP1 to TP7).
+The top is placed with its clock tree but not routed. Seeded placement and a taller north strip removed the horizontal overflow, and giving global routing M8 at no capacity gave it M7 over the partitions for the nets between the strips (runs TP1 to TP7); no detailed route has run yet.
 
 **RTL freeze** is declared at commit `d357d34`, the last RTL change (one core reset synchroniser per port, review item S7).
 The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
 After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R6, built and signed off with the flow of commit `22d594d` (its hold stage was run before that commit and committed unchanged); the top's come from run TP7 at commit `9f5a0c5`, and its global-route findings from the probes recorded at `a7512ee`.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition figures come from run R6, built and signed off with the flow of commit `22d594d` (its hold stage was run before that commit and committed unchanged); the top's come from run TP7 at commit `9f5a0c5`, and its global-route findings from the probes recorded at `ff631d8`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
@@ -39,7 +39,7 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | ECO on the late kit | late kit derived by script; ECO scripts written, not yet run on a final database | |
 
 Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, a hold ECO stage, fill, GDS and per-corner views, with a whole sign-off run; the top's floorplan, seeded placement and clock tree; the own checks (scan shift at both levels, four-state reset, flat timing, targets) and the late kit derivation.
-Open (each with its figure in `signoff/pending`): the partition's 7 hold misses at FF; the top's global route overflow between the strips, and so its routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
+Open (each with its figure in `signoff/pending`): the partition's 7 hold misses at FF; the top's routing, GDS and sign-off; flat timing and the top's targets, which need the routed top; the late kit ECO; the top's hand-off views.
 
 ## Building
 
