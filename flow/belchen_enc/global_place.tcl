@@ -171,9 +171,13 @@ for {set index 0} {$index < 8} {incr index} {
 # floorplan intends, where their own wiring runs up and down the column and
 # only the hold registers (274 bits), the read bus and a few handshakes
 # run east along the north strip.
+# The staging and hold registers and their gates are the exception: they
+# go with the broadcast registers (CONFIGURATION PATH below).
 set ring {}
 foreach inst [[level_block] getInsts] {
-    if {[regexp {^(u_ring_node|u_ring_reset_sync|u_core_reset_ring_sync)\.} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set name [$inst getName]
+    if {[regexp {^(u_ring_node|u_ring_reset_sync|u_core_reset_ring_sync)\.} $name] && [[$inst getMaster] isSequential]
+        && ![regexp {^u_ring_node\.g_(stage|hold)\\?\[} $name]} {
         lappend ring $inst
     }
 }
@@ -199,20 +203,69 @@ set die [[level_block] getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # BROADCAST
-# The writer's 266 broadcast registers and their clock gates stay in the
-# middle of the north strip, on a lattice 140 um wide, beside the writer's
-# control, whose broadcast load enables the gates in the cycle that every
-# cfg_free arrives; their nets run to every partition's cfg_wr pins.
-set broadcast {}
-foreach inst [[level_block] getInsts] {
-    if {[string match u_cfg_writer.g_broadcast* [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend broadcast $inst
+# The writer's 266 broadcast registers stay in the middle of the north
+# strip, on a lattice 140 um wide, beside the writer's control, whose
+# broadcast load enables their gates in the cycle that every cfg_free
+# arrives; their nets run to every partition's cfg_wr pins. The lattice
+# holds them in the order of the staging register's bit within its word,
+# then the word: the ring node's read-back multiplexer takes one bit of
+# each of the eight words, and its write word drives the same bit of each,
+# so both stay inside one column of the lattice. In the order of the first
+# placement (TP8), those 256 read-back inputs converged from the whole
+# lattice on the multiplexer, and global routing overflowed there (225
+# units at x = 500 to 600 um, with the hold and staging registers seeded
+# above their broadcast bits). Their gates are seeded below with the ring
+# node's.
+proc seed_columns {insts x_low x_high rows} {
+    set count [llength $insts]
+    set row_count [llength $rows]
+    set width [expr {$x_high - $x_low}]
+    set height [expr {$row_count * [dbu $::kit_row_height]}]
+    set columns [expr {max(1, int(ceil(sqrt($count * double($width) / $height))))}]
+    set per_column [expr {int(ceil($count / double($columns)))}]
+    set site_width [[[lindex [[level_block] getRows] 0] getSite] getWidth]
+    for {set column 0} {$column < $columns} {incr column} {
+        set members [lrange $insts [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+        set x [expr {$x_low + int(($column + 0.5) * $width / $columns)}]
+        set x [expr {$x - ($x % $site_width)}]
+        set index 0
+        foreach inst $members {
+            set row [lindex $rows [expr {int(($index + 0.5) * $row_count / double([llength $members]))}]]
+            $inst setOrient [lindex $row 1]
+            $inst setLocation $x [lindex $row 0]
+            $inst setPlacementStatus FIRM
+            incr index
+        }
     }
 }
-if {[llength $broadcast] == 0} {
-    fail "no broadcast flip-flops"
+
+# Synthesis names a register after its bit and its cell type: the commit
+# fields' hold bits are reset registers ($_SDFF_PN0_).
+proc named_inst {base} {
+    foreach suffix {{$_DFF_P_} {$_SDFF_PN0_}} {
+        foreach name [list $base$suffix [string map {[ \\[ ] \\]} $base$suffix]] {
+            set inst [[level_block] findInst $name]
+            if {$inst ne "NULL"} {
+                return $inst
+            }
+        }
+    }
+    fail "no register $base"
 }
-seed_lattice $broadcast [expr {$centre - [dbu 70.0]}] [expr {$centre + [dbu 70.0]}] $north_rows
+proc broadcast_register {bit} {
+    return [named_inst [format {u_cfg_writer.g_broadcast[%d].broadcast_bits_n[%d]} [expr {$bit / 54}] [expr {$bit % 54}]]]
+}
+
+set broadcast {}
+for {set index 0} {$index < 32} {incr index} {
+    for {set word 0} {$word < 8} {incr word} {
+        lappend broadcast [broadcast_register [expr {$word * 32 + $index}]]
+    }
+}
+for {set bit 256} {$bit < 266} {incr bit} {
+    lappend broadcast [broadcast_register $bit]
+}
+seed_columns $broadcast [expr {$centre - [dbu 70.0]}] [expr {$centre + [dbu 70.0]}] $north_rows
 lappend seeded {*}$broadcast
 set line [format "broadcast: %d flip-flops seeded in the north strip from x %.1f to %.1f um" [llength $broadcast] [um [expr {$centre - [dbu 70.0]}]] [um [expr {$centre + [dbu 70.0]}]]]
 puts $line
@@ -251,6 +304,89 @@ lappend seeded {*}$control
 set line [format "writer control: %d flip-flops seeded in the north strip at x %.1f um" [llength $control] [um $control_centre]]
 puts $line
 puts $handle $line
+# CONFIGURATION PATH
+# Bit j of the broadcast is loaded from bit j of the ring node's hold
+# register, which is loaded from bit j of its staging register (j < 256;
+# bits 256 to 273 come from the commit message). With the staging and hold
+# registers in the west column, the 274 hold nets ran east along the north
+# strip to the broadcast registers beside the 266 broadcast nets that run
+# to every partition, and the 540 met at the west edge of the broadcast
+# lattice: global routing kept its last overflow there, at x = 500 to
+# 550 um (TP7 with M8 in range). Each bit's hold and staging registers are
+# therefore seeded in the rows just above its broadcast register, so that
+# only the staging's 32-bit write word, the commit fields, the enables and
+# the 32-bit read-back leave the strip's middle for the west column. They
+# are ring_clk registers with a 5 ns period; the ring tree gives the strip
+# its own tap. Their gates and the broadcast gates are seeded in the
+# strip's top row, each at the centre of its registers; the mask bits (266
+# to 273) go beside the writer's control, which takes them.
+proc seed_above {inst anchor offset rows} {
+    set location [$anchor getLocation]
+    set row_index -1
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        if {[lindex $rows $index 0] == [lindex $location 1]} {
+            set row_index $index
+        }
+    }
+    if {$row_index < 0} {
+        fail "[$anchor getName] is not on a north-strip row"
+    }
+    set row [lindex $rows [expr {($row_index + $offset) % [llength $rows]}]]
+    $inst setOrient [lindex $row 1]
+    $inst setLocation [lindex $location 0] [lindex $row 0]
+    $inst setPlacementStatus FIRM
+}
+set path_seeded {}
+for {set bit 0} {$bit < 266} {incr bit} {
+    set anchor [broadcast_register $bit]
+    set hold [named_inst [format {u_ring_node.g_hold[%d].hold_bits[%d]} [expr {$bit / 55}] [expr {$bit % 55}]]]
+    seed_above $hold $anchor 1 $north_rows
+    lappend path_seeded $hold
+    if {$bit < 256} {
+        set staging [named_inst [format {u_ring_node.g_stage[%d].stage_bits_n[%d]} [expr {$bit / 32}] [expr {$bit % 32}]]]
+        seed_above $staging $anchor 2 $north_rows
+        lappend path_seeded $staging
+    }
+}
+set mask {}
+for {set bit 266} {$bit < 274} {incr bit} {
+    lappend mask [named_inst [format {u_ring_node.g_hold[%d].hold_bits[%d]} [expr {$bit / 55}] [expr {$bit % 55}]]]
+}
+set upper_rows [lrange $north_rows [expr {[llength $north_rows] / 2}] end]
+seed_lattice $mask [expr {$control_centre - [dbu 6.0]}] [expr {$control_centre + [dbu 6.0]}] $upper_rows
+lappend path_seeded {*}$mask
+foreach {pattern} {{^u_ring_node\.g_stage\\?\[\d+\\?\]\.u_stage_gate} {^u_ring_node\.g_hold\\?\[\d+\\?\]\.u_hold_gate} {^u_cfg_writer\.g_broadcast\\?\[\d+\\?\]\.u_broadcast_gate}} {
+    foreach inst [[level_block] getInsts] {
+        if {![regexp $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        set total_x 0
+        set count 0
+        foreach iterm [$gated getITerms] {
+            set sink [$iterm getInst]
+            if {$sink ne $inst && [$sink getPlacementStatus] eq "FIRM"} {
+                set total_x [expr {$total_x + [lindex [$sink getLocation] 0]}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            fail "gate [$inst getName] has no seeded register"
+        }
+        set x [expr {$total_x / $count}]
+        set x [expr {$x - ($x % $site_width)}]
+        set row [lindex $north_rows [expr {[llength $north_rows] - 1}]]
+        $inst setOrient [lindex $row 1]
+        $inst setLocation $x [lindex $row 0]
+        $inst setPlacementStatus FIRM
+        lappend path_seeded $inst
+    }
+}
+lappend seeded {*}$path_seeded
+set line [format "configuration path: %d staging and hold registers and gates seeded beside the broadcast" [llength $path_seeded]]
+puts $line
+puts $handle $line
+
 close $handle
 # The strips are about a fifth full, so the second placement spreads the
 # cells to 45% at most and inflates them where its congestion estimate

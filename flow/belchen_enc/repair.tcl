@@ -1,5 +1,4 @@
 source flow/belchen_enc/session.tcl
-source flow/lib/repair.tcl
 open_top_stage 5_route.odb
 read_built_sdc
 free_scan_enable
@@ -18,22 +17,104 @@ report_stage 5_2_repair_initial
 
 # REPAIR
 # Clock pins are held to 55 ps at SS, against 60 ps at TT in sign-off.
-# The shared repair round calls repair_timing -hold unbounded, which stops
-# the stage at RSZ-0060 here, so the top passes that call through its own
-# bounded repair.
-rename repair_timing repair_timing_unbounded
-proc repair_timing {args} {
-    if {"-hold" ni $args} {
-        return [repair_timing_unbounded {*}$args]
+# The partition's round (repair_routed) routes every wire again, clock nets
+# too; at the top, with 59,000 cells on 1,172 um of strips, that costs a
+# second detailed route and moves the strip trees' skew. The top's round
+# therefore keeps every wire whose net kept its pins, and routes the
+# changed nets alone; should the router stop on a pin without an access
+# point (DRT-1231), the nets around that pin lose their wires as well
+# (detailed_route_cleared). Hold repair is bounded, since unbounded it
+# stopped the stage at RSZ-0060.
+source flow/lib/hold_eco.tcl
+proc top_repair_routed {stage clock_slew route_args} {
+    set before_cells {}
+    foreach inst [[level_block] getInsts] {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    if {[catch {repair_timing_unbounded {*}$args -max_buffer_percent 10} message]} {
-        if {![regexp {RSZ-0060} $message]} {
-            fail "hold repair: $message"
+    set before_nets {}
+    foreach net [[level_block] getNets] {
+        dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+
+    global_route -start_incremental
+    repair_clock_slew $clock_slew
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
+    bounded_hold_repair
+
+    set changed_cells {}
+    foreach inst [[level_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed_cells $inst
         }
-        puts "hold repair stopped at its buffer bound: $message"
     }
+    if {[llength $changed_cells] == 0} {
+        foreach inst [[level_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        global_route -end_incremental
+        puts "repair changed no cell, so every wire stays"
+        return 0
+    }
+    set_placement_padding -left 1 -right 1 -instances [get_cells [lmap inst $changed_cells {$inst getName}]]
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst [[level_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    tee -variable placement_report [list check_placement -verbose]
+    if {[regexp {\[ERROR} $placement_report]} {
+        fail "check_placement failed"
+    }
+    global_connect
+
+    # A net is routed again where its pins or their cells changed.
+    set dirty {}
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    foreach net [[level_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+            dict set dirty $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $dirty {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "repair changed [llength $changed_cells] cells and [dict size $dirty] nets; $destroyed wires destroyed"
+    global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+    detailed_route_cleared [list {*}$route_args -output_drc $::report_dir/${stage}_drc.rpt]
+    set antenna_violations [check_antennas -report_file $::report_dir/${stage}_antennas.txt]
+    if {$antenna_violations > 0} {
+        fail "$antenna_violations antenna violations"
+    }
+    return [llength $changed_cells]
 }
-repair_routed 5_2_repair 55 {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1}
+top_repair_routed 5_2_repair 55 {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1}
 
 check_placed
 report_cells $report_dir/5_2_repair_cells.txt

@@ -26,9 +26,15 @@ proc open_top_stage {input} {
 # routing kept 79,118 units of vertical overflow (run TP7). With M8 above,
 # M7's resource rose from 1.09 to 2.84 million and the vertical overflow
 # vanished. Detailed routing is held to M7 by its own arguments.
+# M2 keeps a quarter of its tracks for the cells' pin access. M3 to M7 keep
+# 15%: after the tree the strips' cells fill 19% of their rows (TP7: 9,620
+# of 50,196 um2), and the last overflow of TP7's placement sat on M2, M4
+# and M6 where the north strip's long nets meet (134 units after two
+# iterations at 0.25 on M2 to M7, 10 units with 0.15 on M3 to M7).
 proc top_route_layers {} {
     set_routing_layers -signal M2-M8 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2 0.25
+    set_global_routing_layer_adjustment M3-M7 0.15
     set_global_routing_layer_adjustment M8 1.0
 }
 
