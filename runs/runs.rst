@@ -305,3 +305,47 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 34,822
      - 5,139.3
+   * - R7 (enc_port_hold7.rst)
+     - a4c7012
+     - enc_port
+     - 6_final, two whole sign-off runs (SIGNOFF PASS)
+     - +15.0
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 35,408
+     - 5,182.0
+   * - TP8 (belchen_enc_place4.rst)
+     - variant before a4c7012
+     - belchen_enc
+     - clock tree, global-route probe
+     - -63.5
+     - -2,675.6
+     - -198.4
+     - 225 after 2 congestion iterations
+     - 
+     - 57,452
+     - 9,412.5
+   * - TP9 (belchen_enc_place4.rst)
+     - a4c7012
+     - belchen_enc
+     - clock tree, global-route probe
+     - -41.0
+     - -2,379.4
+     - -238.4
+     - 3 after 2 congestion iterations
+     - 
+     - 57,315
+     - 9,391.0
+   * - T1 (belchen_enc_route3.rst)
+     - a4c7012 and the detail step's layers of the next commit
+     - belchen_enc
+     - global route without overflow; detailed route running at the session's end
+     - -44.4 (global route)
+     - -473.8
+     - -368.5 (flow, FF; hold is not repaired after the tree stage)
+     - 0
+     - 29,247 after the router's first pass
+     - 58,118
+     - 9,506.6

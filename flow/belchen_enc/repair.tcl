@@ -23,8 +23,15 @@ report_stage 5_2_repair_initial
 # therefore keeps every wire whose net kept its pins, and routes the
 # changed nets alone; should the router stop on a pin without an access
 # point (DRT-1231), the nets around that pin lose their wires as well
-# (detailed_route_cleared). Hold repair is bounded, since unbounded it
-# stopped the stage at RSZ-0060.
+# (detailed_route_cleared).
+# Hold is not repaired in this round. After the tree stage's bounded
+# repair (5,766 buffers in T1) 7,518 endpoints still missed (5_1_grt),
+# 4,000 of them the packet-buffer inputs into the input slices by about
+# 60 ps each (their registers' clock arrives after the mean arrival that
+# the budget counts from, and OCV adds 5% on each side), which would take
+# about five buffers each; a bounded round cannot close that, and routing
+# its buffers would cost as much as a detailed route. Hold at the top is
+# left to a stage of its own once the slices' clock arrival is set.
 source flow/lib/hold_eco.tcl
 proc top_repair_routed {stage clock_slew route_args} {
     set before_cells {}
@@ -40,7 +47,6 @@ proc top_repair_routed {stage clock_slew route_args} {
     repair_clock_slew $clock_slew
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
-    bounded_hold_repair
 
     set changed_cells {}
     foreach inst [[level_block] getInsts] {
@@ -107,6 +113,8 @@ proc top_repair_routed {stage clock_slew route_args} {
     }
     puts "repair changed [llength $changed_cells] cells and [dict size $dirty] nets; $destroyed wires destroyed"
     global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+    # Detailed routing stays on M2 to M7, as in the route stage.
+    set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route_cleared [list {*}$route_args -output_drc $::report_dir/${stage}_drc.rpt]
     set antenna_violations [check_antennas -report_file $::report_dir/${stage}_antennas.txt]
     if {$antenna_violations > 0} {
@@ -114,7 +122,7 @@ proc top_repair_routed {stage clock_slew route_args} {
     }
     return [llength $changed_cells]
 }
-top_repair_routed 5_2_repair 55 {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1}
+top_repair_routed 5_2_repair 55 {-droute_end_iter 64 -verbose 1}
 
 check_placed
 report_cells $report_dir/5_2_repair_cells.txt

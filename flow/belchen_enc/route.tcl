@@ -39,10 +39,13 @@ if {$step eq "global"} {
     }
 
     # REPAIR
-    # Only the nets that repair touched are routed again.
+    # Only the nets that repair touched are routed again. Hold is left to
+    # the tree stage's bounded repair and to the routed repair stage: on
+    # global-route parasitics every buffer that hold repair adds is routed
+    # again at once, and in T1 it ran 47 minutes on 9,274 endpoints without
+    # finishing its first pass.
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-    bounded_hold_repair
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
@@ -59,9 +62,14 @@ if {$step eq "global"} {
 }
 
 # DETAILED ROUTE
+# Detailed routing takes its layers from set_routing_layers (it refuses
+# -bottom_routing_layer and -top_routing_layer with DRT-0509), so M8,
+# which is in range above only for global routing's sake, is taken out
+# again: signals route on M2 to M7 and the trees on M4 to M7.
 open_top_stage 5_1_grt.odb
 read_built_sdc
 top_route_layers
+set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
     fail "5_1_grt.odb holds no global routes"
 }
@@ -72,7 +80,7 @@ foreach report {5_1_grt_congestion.rpt 5_1_grt_congestion_repair.rpt} {
 }
 
 set route_args [list -output_drc $report_dir/5_route_drc.rpt -output_maze $report_dir/5_route_maze.log \
-    -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1]
+    -droute_end_iter 64 -verbose 1]
 
 # A pin without an access point can stop the router (DRT-1231) on nets
 # that nothing touched. Their wires are destroyed and the router runs once
