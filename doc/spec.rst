@@ -457,7 +457,7 @@ Each tap feeds the partition's clock pin through one buffer and two strip taps, 
 The tree builder works below the strip taps only, so that no tree spans both strips.
 Delay buffers in front of the strip taps then bring the mean arrival of every strip tap's registers to the mean arrival of the partitions' registers, which is the pin's arrival plus the mean of the view's minimum and maximum clock tree paths at SS.
 The partition's tree is built for the slow corner's slew limit, with the SRAMs' clock pins on the register tree, not on a macro tree of their own.
-``ring_clk`` has its own small tree in the west column.
+``ring_clk`` has its own small tree in the west column, and a tap in the north strip for the staging and hold registers.
 The crossings between the two clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period on the synchroniser inputs and on the qualified data, with the hold check removed.
 Each reset pin's path into the other clock's synchroniser has half a ring period instead, since its input delay counts from a register's clock arrival in its own domain.
 
@@ -531,7 +531,7 @@ Top
 ---
 
 - The eight partitions stand in one row, 7.78 um apart, so the top is 8 x 135.6 + 7 x 7.78 + 30 = 1,171.9 um wide (die). With a north strip of 28.1 um and a south strip of 11.9 um around the 204 um partition dies, it is 246.2 um tall, 4.76:1.
-- The north strip holds the input slices, each port's counters above its own partition, the configuration writer's broadcast registers and its control at the middle of the row, and the per-port write strobes. The south strip holds the output slices. The west column of 30 um holds the ring node with its ports, the crossings between ``clk`` and ``ring_clk``, and the test ports. Global placement puts the counters, the ring node and the writer where the wiring draws them, which packed the middle of the north strip (runs TP1 to TP5 in runs/), so the flow seeds their flip-flops in these places and holds them while the rest is placed around them.
+- The north strip holds the input slices, each port's counters above its own partition, the configuration writer's broadcast registers and its control at the middle of the row, and the per-port write strobes. The ring node's staging and hold registers stand in the two rows above the broadcast register of the same bit, so that the 274 hold nets stay local and only the 32-bit write word, the commit fields, the enables and the 32-bit read-back run along the strip to the ring node (runs TP8, TP9). The south strip holds the output slices. The west column of 30 um holds the rest of the ring node with its ports, the crossings between ``clk`` and ``ring_clk``, and the test ports. ``ring_clk`` gets a second tap in the north strip for the staging and hold registers' gates. Global placement puts the counters, the ring node and the writer where the wiring draws them, which packed the middle of the north strip (runs TP1 to TP5 in runs/), so the flow seeds their flip-flops in these places and holds them while the rest is placed around them.
 - Horizontal wiring cannot cross a partition (M2, M4 and M6 are the partition's own), so each strip carries its own; wires from strip to strip cross the partitions on M7. The default global router offers M7 over a hardened block only when a higher layer is in its range, so the top's flow gives it M8 at no capacity (run TP7); detailed routing stays on M1 to M7. A north strip of 14 um (5.05:1) overflowed global routing by 228,108 units (run TG2 in runs/), nearly all of it spilled over the partitions, and one of 21.6 um still carried about 1,000 nets across the middle against about 760 tracks (run TP2).
 - The ring node reads one 64-bit counter word at a time over a shared read bus with a word select (about 75 wires), since 2,048 snapshot bits could not pass along a strip.
 - Layers: signals on M1 to M7 (M7 vertical only, so horizontal top wiring stays in the strips). M8 and M9 carry power only, fed from bump landing points on M9.
