@@ -99,4 +99,23 @@ redoes that stage), on 8 threads:
 .. code-block:: text
 
    [INFO DRT-0157] Number of guides:     683722
-   [INFO DRT-0199]   Number of violations = 29247.     (0th iteration, 47 minutes)
+   pass 0: 29,247 violations (42 min)    pass 1: 4,639 (55 min)    pass 2: 2,696 (21 min)
+   pass 3: 182 (10 min)                  pass 4: 54 (4 min)         passes 5 and 6: 31, 29
+
+After the first pass the violations lay almost all on M2 and M3 (end-of-line keep-out, recheck, metal spacing and
+shorts: the strips' dense clusters of flip-flops), none on M8 or M9:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    553      0    481      0    178      0     24      0
+   EOL                  0   1216      0    237      0    271      0     54      0     12      0     14
+   Metal Spacing        2    633      0   1559      0   1226      0    161      0    181      0     18
+   Recheck             33   4082      0   2675      0   1016      0    362      0    183      0     13
+   Short                0   2649    172    739     15   1102     81    132     67    458     16      3
+   eolKeepOut           0   6222      0    841      0   1278      0    207      0     39      0     42
+   Total wire length = 1111330 um.
+
+The route was at 29 violations after its seventh pass, and still running, when the session ended (about 2 h 30 min
+after it started). Its routed repair, finish, GDS and the top's whole
+sign-off run have not run.

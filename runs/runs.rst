@@ -341,11 +341,11 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - T1 (belchen_enc_route3.rst)
      - a4c7012 and the detail step's layers of the next commit
      - belchen_enc
-     - global route without overflow; detailed route running at the session's end
+     - global route without overflow; detailed route at 29 violations after 7 passes, still running at the session's end
      - -44.4 (global route)
      - -473.8
      - -368.5 (flow, FF; hold is not repaired after the tree stage)
      - 0
-     - 29,247 after the router's first pass
+     - 29 router violations after 7 passes (29,247 after the first)
      - 58,118
      - 9,506.6

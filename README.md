@@ -11,7 +11,7 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 ## Status
 
 The partition `enc_port` is **signed off**: `signoff run signoff/enc_port.toml` gives SIGNOFF PASS with 27 checks passed (run R7, flow of commit `a4c7012`), and its scan shift check passes on the same database.
-The top `belchen_enc` is **not signed off** and has no routed database yet: run T1 placed it, built its clock tree and routed it globally without overflow for the first time (flow of `a4c7012`), and its detailed route was still running when this session ended.
+The top `belchen_enc` is **not signed off** and has no routed database yet: run T1 placed it, built its clock tree and routed it globally without overflow for the first time (flow of `a4c7012`), and its detailed route was at 29 router violations after seven passes, still running, when this session ended.
 The design as a whole is therefore not signed off.
 
 **RTL freeze** is declared at commit `d357d34`, the last RTL change (one core reset synchroniser per port, review item S7).
@@ -32,7 +32,7 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | partition utilisation 48% | 45.7% at floorplan, 51.9% routed (cells and macros over core): missed | R5, R7 |
 | channels at most 8 um | 7.78 um | TP7 (same floorplan in T1) |
 | outline about 5:1, partitions in one row | 4.76:1 (1,171.9 x 246.2 um) | TP7 (same floorplan in T1) |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top: global route on M2-M7 (M8 in range at no capacity), detailed route held to M2-M7, not finished | R7, T1 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (routing check passes); top: global route on M2-M7 (M8 in range at no capacity), detailed route held to M2-M7 (no wire on M8 or M9), not finished | R7, T1 |
 | static IR drop 3% per rail (1% partition, 2% top) | partition 0.51% (VDD), 0.44% (VSS); top not run | R7 |
 | DRC and LVS | partition passes both; top not run | R7 |
 | testbench, coverage, mutants | bench 15 of 15 items pass; lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, bench run of d357d34 |
