@@ -119,3 +119,17 @@ shorts: the strips' dense clusters of flip-flops), none on M8 or M9:
 The route was at 29 violations after its seventh pass, and still running, when the session ended (about 2 h 30 min
 after it started). Its routed repair, finish, GDS and the top's whole
 sign-off run have not run.
+
+Early sign-off run
+==================
+
+``signoff run signoff/belchen_enc.toml --early build/belchen_enc/5_1_grt.odb`` on T1's global-route database:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 16 s
+   PASS  exceptions   3 of 3 items passed, 79 s
+   PASS  constrained  19 of 19 items passed, 79 s
+   PASS  sdc          21 of 21 items passed, 83 s
+   SIGNOFF PARTIAL belchen_enc (not signed off): 5 passed; not run: design, bench, ...
