@@ -17,7 +17,7 @@ late-kit: $(LATE_KIT)
 
 # PARTITION
 build/enc_port/7_eco.stamp: build/enc_port/6_final.odb $(LATE_KIT) FORCE
-	@$(STAMP) $@ $< $(LATE_KIT) flow/enc_port/eco.tcl flow/lib/repair.tcl $(BACK_END_LIB) $(PNR_TOOLS) --text "$$(klayout -v)"
+	@$(STAMP) $@ $< $(LATE_KIT) flow/enc_port/eco.tcl flow/lib/repair.tcl flow/lib/hold_eco.tcl flow/lib/eco_round.tcl $(BACK_END_LIB) $(PNR_TOOLS) --text "$$(klayout -v)"
 
 # The frozen wiring is extracted with the late rules in a session of its own,
 # since extraction drops the router's patches from the database it reads.

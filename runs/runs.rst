@@ -349,3 +349,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 29 router violations after 7 passes (29,247 after the first)
      - 58,118
      - 9,506.6
+   * - E2 (enc_port_eco2.rst)
+     - this record's commit (``flow/lib/eco_round.tcl``, clock slew step at 55 ps)
+     - enc_port (late kit ECO on R7)
+     - 7_eco, ECO sign-off run (SIGNOFF FAIL: hold at 2 scan inputs)
+     - +6.7
+     - 0
+     - -14.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 35,480 (R7 and 72 new buffers)
+     - 5,188.2

@@ -1,5 +1,7 @@
 source flow/lib/back_end.tcl
 source flow/lib/repair.tcl
+source flow/lib/hold_eco.tcl
+source flow/lib/eco_round.tcl
 
 # LATE KIT
 # Derived by scripts/derive_late_kit.py. LATE_KIT names another folder.
@@ -193,8 +195,31 @@ foreach corner {SS FF} {
 }
 report_stage 7_eco_initial
 
+# PORT ALLOWANCE
+# As in the hold stage (5_3_hold): this session alone times every data
+# input's earliest arrival 12 ps sooner, since sign-off read the broadcast
+# ports' hold into the template SRAMs about 10 ps worse than the flow and
+# flat timing at the top reads the block up to 6 ps worse again. The SDC's
+# budgets are restored before the database is written.
+source /opt/signoff/sdc.tcl
+set port_hold_allowance 12
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min [expr {-$port_hold_allowance}] [all_inputs -no_clocks]
+report_stage 7_eco_allowance
+
 # ECO ROUND
-repair_routed 7_eco 55 {-droute_end_iter 64 -verbose 1}
+# The round keeps the clock wires (flow/lib/eco_round.tcl); run E1's
+# repair_routed moved them with its full reroute.
+# Its clock slew step takes 62 ps at SS rather than the route stages' 55 ps,
+# so that no clock driver changes: in run E2, at 55 ps, it resized three
+# clock drivers, whose six nets were routed again, and two scan inputs
+# behind them lost 20 ps of hold that the round's hold repair had not seen
+# (sign-off: -14.4 ps at FF). The late kit leaves the worst clock pin at
+# 61.6 ps at SS before the round (u_aligner.frame[2]), and sign-off's limit
+# is 60 ps at TT: E2 read 60.6 ps at SS in the flow and 55.4 ps at TT in
+# sign-off, and R7 58.8 ps and 55.2 ps.
+eco_round_keep_clocks 7_eco 62 $hold_margin {-droute_end_iter 64 -verbose 1}
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 
 set banned_after [llength [banned_instances]]
 set handle [open $report_dir/7_eco_banned.txt w]
