@@ -66,3 +66,11 @@ views-enc_port: build/enc_port/views/enc_port_SS.lib
 back_end-enc_port: final-enc_port views-enc_port
 
 SIGNOFF_BUILD += back_end-enc_port
+
+# The routed picture of the README, drawn from the final DEF by
+# scripts/layout_picture.py.
+runs/enc_port_routed.png: build/enc_port/6_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/enc_port/6_final.def $@
+
+.PHONY: picture-routed-enc_port
+picture-routed-enc_port: runs/enc_port_routed.png

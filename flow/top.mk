@@ -24,12 +24,19 @@ build/belchen_enc/5_route.odb: build/belchen_enc/5_route.stamp
 	$(call top_stage,ROUTE_STEP=detail,flow/belchen_enc/route.tcl,build/belchen_enc/5_route.log)
 
 build/belchen_enc/5_2_repair.stamp: build/belchen_enc/5_route.odb FORCE
-	@$(STAMP) $@ $< build/belchen_enc/5_route.spef flow/belchen_enc/repair.tcl flow/lib/hold_eco.tcl $(TOP_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< build/belchen_enc/5_route.spef flow/belchen_enc/repair.tcl flow/belchen_enc/repair_round.tcl flow/lib/hold_eco.tcl $(TOP_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/5_2_repair.odb: build/belchen_enc/5_2_repair.stamp
 	$(call top_stage,,flow/belchen_enc/repair.tcl,build/belchen_enc/5_2_repair.log)
 
-build/belchen_enc/6_final.stamp: build/belchen_enc/5_2_repair.odb FORCE
+# The finish starts from the detailed route. The routed repair stage
+# (5_2_repair, make repair-belchen_enc) is out of the chain: in run T1 its
+# router stopped twice at DRT-1231 on the scan enable pins of flip-flops
+# beside repaired cells, and each new detailed_route of the session
+# routed the whole die again (17,429 violations after the second call's
+# first pass, 19,908 after the third call's), so the stage was stopped
+# after 2 h 40 min.
+build/belchen_enc/6_final.stamp: build/belchen_enc/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/belchen_enc/finish.tcl $(TOP_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/6_final.odb: build/belchen_enc/6_final.stamp
@@ -48,3 +55,11 @@ gds-belchen_enc: build/belchen_enc/6_final.gds
 back_end-belchen_enc: gds-belchen_enc
 
 SIGNOFF_BUILD += back_end-belchen_enc
+
+# The top's routed picture, drawn from its final DEF by
+# scripts/layout_picture.py (partitions as boxes from their abstract).
+runs/belchen_enc_routed.png: build/belchen_enc/6_final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/belchen_enc/6_final.def $@ build/enc_port/views/enc_port.lef
+
+.PHONY: picture-routed-belchen_enc
+picture-routed-belchen_enc: runs/belchen_enc_routed.png

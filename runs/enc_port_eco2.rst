@@ -51,3 +51,37 @@ Diagnosis and next run (E3): the clock slew step takes 62 ps at SS in the ECO ro
 clock wire changes. The late kit leaves the worst clock pin at 61.6 ps at SS before the round; sign-off's limit is
 60 ps at TT, and the step from the flow's SS figure to sign-off's TT figure was 58.8 to 55.2 ps in R7 and 60.6 to
 55.4 ps here.
+
+E3: the clock slew step left out
+================================
+
+``make eco-enc_port BACK_END_NUM_THREADS=6`` with the ECO's clock slew step at 62 ps (commit ``57b0546``):
+
+.. code-block:: text
+
+   clock slew: 0 drivers over 62 ps, 0 changed
+   [INFO RSZ-0038] Inserted 53 buffers in 55 nets.
+   [INFO RSZ-0046] Found 19 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   ECO round: 86 cells changed, 0 clock nets touched; 35521 nets lose their wires, 1400 clock nets keep them
+   stage 7_eco setup WNS 5.2 ps TNS 0.0 ps hold WNS -14.6 ps
+   hold endpoints by pin: SI 2
+
+No clock net changed, and the same two scan inputs miss by the same amounts, so the clock drivers were not the
+cause. A probe timed the first path on R7's database with the late extraction (before) and on E3's (after), at FF:
+
+.. code-block:: text
+
+   before:  20.6 fF  111.4 ps  61.8 ps  232.3 v u_header.g_final[15].bits[41]$_DFF_P_/QN   slack 24.8 (MET)
+   after:    2.0 fF   18.1 ps  30.8 ps  201.2 v u_header.g_final[15].bits[41]$_DFF_P_/QN   slack -14.6 (VIOLATED)
+
+The clock arrivals are the same (170.5 and 210.7 ps before, 170.4 and 212.6 ps after); the flip-flop's output net
+lost 18.6 fF of load. The reading, inferred from these figures and not traced inside the round's session: the
+round's electrical repair buffered that net for slew (53 buffers in 55 nets) and left the scan input on the
+driver's side; the net kept its name and its annotation from the old extraction, so the hold repair timed it at
+20.6 fF and saw it met, while after the route the scan input hangs on a net of 2 fF and its path is 31 ps faster. The same holds for
+``u_aligner.g_data[3].residual_bits[8]/SI`` (29.2 ps before).
+
+Not closed. The next round (not run) must time the nets that electrical and setup repair changed from their new
+loads before its hold repair, or repair hold once more on the routed result in a session of its own, as the hold
+stage ``5_3_hold`` does for the frozen flow.

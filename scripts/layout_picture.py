@@ -32,11 +32,11 @@ STYLES = [
 ]
 
 
-def read_def(def_file):
+def read_def(def_file, extra_lefs=()):
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = [os.path.join(lef_dir, name) for name in LEF_NAMES]
+    config.lef_files = [os.path.join(lef_dir, name) for name in LEF_NAMES] + [os.path.abspath(name) for name in extra_lefs]
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
@@ -96,12 +96,13 @@ def layer_source(layout, name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_picture.py PLACED.def PICTURE.png")
-    def_file, png_file = sys.argv[1], sys.argv[2]
-    if not os.path.exists(def_file):
-        sys.exit(f"{def_file} not found")
-    layout = read_def(def_file)
+    if len(sys.argv) < 3:
+        sys.exit("usage: layout_picture.py PLACED.def PICTURE.png [MACRO.lef ...]")
+    def_file, png_file, extra_lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    for name in [def_file] + extra_lefs:
+        if not os.path.exists(name):
+            sys.exit(f"{name} not found")
+    layout = read_def(def_file, extra_lefs)
     top = flatten_instances(layout)
     mark_pins(layout, top)
 

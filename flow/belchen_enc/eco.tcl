@@ -1,5 +1,5 @@
 source flow/belchen_enc/session.tcl
-source flow/lib/repair.tcl
+source flow/belchen_enc/repair_round.tcl
 
 # LATE KIT
 # Derived by scripts/derive_late_kit.py. LATE_KIT names another folder, and
@@ -126,7 +126,7 @@ proc replace_banned_cells {} {
     }
 }
 
-# Banned cells are swapped inside repair_routed, after its snapshot, so that
+# Banned cells are swapped inside the repair round, after its snapshot, so that
 # it legalises them and routes their nets again like any resized cell.
 rename repair_clock_slew repair_clock_slew_frozen
 proc repair_clock_slew {target} {
@@ -185,7 +185,10 @@ if {$step eq "eco"} {
     report_stage 7_eco_initial
 
     # ECO ROUND
-    repair_routed 7_eco 55 {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1}
+    # The top's own round (repair_round.tcl), as in its repair stage: the
+    # banned cells are swapped before its clock slew step, and only the
+    # nets whose pins changed are routed again.
+    top_repair_routed 7_eco 55 {-droute_end_iter 64 -verbose 1}
     check_placed
 
     set banned_after [llength [banned_instances]]
@@ -198,7 +201,10 @@ if {$step eq "eco"} {
     }
 
     # FILL
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    # Both flavours, as in the partition: the placer matches the implant of
+    # the neighbours, and with SLVT cells in the strips the LVT fillers alone
+    # stop it (DPL-0050, run T1).
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placed
     global_connect
     check_supplies

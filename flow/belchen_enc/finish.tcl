@@ -5,13 +5,18 @@ source flow/belchen_enc/session.tcl
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
 
 if {$step eq "final"} {
-    open_top_stage 5_2_repair.odb
+    # The detailed route's database; the routed repair stage is out of the
+    # chain (flow/top.mk).
+    open_top_stage 5_route.odb
     read_built_sdc
 
     # FILL
     # Plain fillers close every row. Decap cells are left out, since placed
     # after routing they can break spacing to the wires.
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    # Both flavours, as in the partition: the placer matches the implant of
+    # the neighbours, and with SLVT cells in the strips the LVT fillers alone
+    # stop it (DPL-0050, run T1).
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placed
     global_connect
     check_supplies

@@ -1,0 +1,95 @@
+# THE TOP'S ROUTED REPAIR ROUND
+# Used by the routed repair stage (repair.tcl) and the late kit ECO
+# (eco.tcl). Clock slew, electrical repair and setup; the round keeps
+# every wire whose net kept its pins and routes the changed nets alone.
+# Detailed routing stays on M2 to M7, as in the route stage.
+source flow/lib/hold_eco.tcl
+proc top_repair_routed {stage clock_slew route_args} {
+    set before_cells {}
+    foreach inst [[level_block] getInsts] {
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set before_nets {}
+    foreach net [[level_block] getNets] {
+        dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+
+    global_route -start_incremental
+    repair_clock_slew $clock_slew
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
+
+    set changed_cells {}
+    foreach inst [[level_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed_cells $inst
+        }
+    }
+    if {[llength $changed_cells] == 0} {
+        foreach inst [[level_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        global_route -end_incremental
+        puts "repair changed no cell, so every wire stays"
+        return 0
+    }
+    set_placement_padding -left 1 -right 1 -instances [get_cells [lmap inst $changed_cells {$inst getName}]]
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst [[level_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    tee -variable placement_report [list check_placement -verbose]
+    if {[regexp {\[ERROR} $placement_report]} {
+        fail "check_placement failed"
+    }
+    global_connect
+
+    # A net is routed again where its pins or their cells changed.
+    set dirty {}
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    foreach net [[level_block] getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+            dict set dirty $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $dirty {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "repair changed [llength $changed_cells] cells and [dict size $dirty] nets; $destroyed wires destroyed"
+    global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
+    # Detailed routing stays on M2 to M7, as in the route stage.
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route_cleared [list {*}$route_args -output_drc $::report_dir/${stage}_drc.rpt]
+    set antenna_violations [check_antennas -report_file $::report_dir/${stage}_antennas.txt]
+    if {$antenna_violations > 0} {
+        fail "$antenna_violations antenna violations"
+    }
+    return [llength $changed_cells]
+}
