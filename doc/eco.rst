@@ -51,7 +51,7 @@ How the ECO applies it
 2. The derived RC replaces the platform's for the resizer's estimates, with clock wires on M5 as in the frozen flow, and every banned cell is set dont-use on top of the frozen list.
 3. Fill is removed, and that extraction is annotated at SS and FF.
 4. Banned instances are swapped to the same function at the next full drive, in the same flavour where that is allowed, else in LVT. The HB delay cells come only in xp67 and become buffers.
-5. The routed repair round of the frozen flow (``repair_routed`` in ``flow/lib/repair.tcl``) repairs clock slew, slew, capacitance, setup and hold, legalises only the new and changed cells, and routes again only the nets whose cells changed. The swap runs inside that round, after its snapshot, so that swapped cells are legalised and rerouted like resized ones.
+5. At the partition, the session times every data input's earliest arrival 12 ps sooner, as the frozen flow's hold stage does, and restores the SDC's budgets before the database is written. The round (``eco_round_keep_clocks`` in ``flow/lib/eco_round.tcl``) repairs clock slew (at 62 ps at SS, so that no clock driver changes), slew, capacitance, setup and hold, legalises only the new and changed cells, and routes every signal net again while the clock nets keep their wires. At the top, the round is the top's own (``top_repair_routed`` in ``flow/belchen_enc/repair_round.tcl``): clock slew, slew, capacitance and setup, with only the changed nets routed again. The swap runs inside the round, after its snapshot, so that swapped cells are legalised and rerouted like resized ones.
 6. The stage stops if any banned instance is left, then fills, checks placement and supplies, and writes ``7_eco.odb``, its DEF, netlist, SPEF (extracted with the derived rules) and GDS.
 
 The top reads the partition's ECO views (``build/enc_port/views_eco``), which ``ECO_STEP=views`` writes from the partition's ECO database, one corner a session, with the derived rules.
@@ -145,9 +145,39 @@ The retry in ``detailed_route_retried`` of that time looked for net names in the
 The run was stopped there, 90 minutes in.
 The round therefore has no routed result, and fill, the outputs and the stage's final timing were not reached.
 The routed repair round has since been changed to keep a site clear beside each new or resized cell and to destroy the wires of the nets on such pins before it routes again.
-The ECO calls that round, so it takes both changes, but it has not been run with them.
+The partition's ECO has since taken a round of its own that keeps the clock wires and routes every signal net again (below).
 
 The ECO views were tried on the trial's frozen database standing in for ``7_eco.odb``, at SS only. The step ran clean, and its timing view carries the late parasitics.
 
-The top's ECO has not been run, since no routed top exists yet: its script follows the partition's, and its figures are "not run".
-Neither ECO database has been through ``signoff run`` yet.
+Runs on the signed-off partition
+--------------------------------
+
+The ECO then ran on R7's routed partition (records ``runs/enc_port_eco1.rst`` and ``runs/enc_port_eco2.rst``); figures from the flow's reports and from ``signoff run signoff/enc_port.eco.toml``, estimates on the SRAMs' typical views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - round
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - sign-off
+   * - E1
+     - ``repair_routed``, full reroute with the clock nets
+     - -4.9 (flow)
+     - -13.8 (flow)
+     - failed on slack and on the missing record
+   * - E2
+     - clock wires kept, clock slew at 55 ps (three clock drivers resized)
+     - +6.7
+     - -14.4 at FF, two scan inputs
+     - SIGNOFF FAIL, slack only
+   * - E3
+     - clock wires kept, clock slew at 62 ps (no clock net changed)
+     - +5.2
+     - -14.6 at FF, the same two scan inputs
+     - SIGNOFF FAIL, slack only
+
+None of the three uses a banned cell. In E3 the two misses come from a flip-flop output net that the round's electrical repair buffered for slew: the net kept its name and its old annotation (20.6 fF), so the hold repair saw the scan input on it as met, and after the route that input hangs on 2 fF and its path is 31 ps faster. The next round has to time the nets that electrical and setup repair changed from their new loads before it repairs hold, or repair hold once more on its routed result in a session of its own; neither has been run.
+
+The top's ECO has not been run: the top's routed repair round that it uses stopped twice at DRT-1231 in run T1, and each restart routed the whole top again (``runs/belchen_enc_route4.rst``).

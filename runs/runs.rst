@@ -341,7 +341,7 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - T1 (belchen_enc_route3.rst)
      - a4c7012 and the detail step's layers of the next commit
      - belchen_enc
-     - global route without overflow; detailed route at 29 violations after 7 passes, still running at the session's end
+     - global route without overflow; detailed route at 29 violations after 7 passes (finished later: see T1 routed)
      - -44.4 (global route)
      - -473.8
      - -368.5 (flow, FF; hold is not repaired after the tree stage)
@@ -360,3 +360,25 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 35,480 (R7 and 72 new buffers)
      - 5,188.2
+   * - E3 (enc_port_eco2.rst)
+     - 57b0546
+     - enc_port (late kit ECO on R7)
+     - 7_eco, ECO sign-off run (SIGNOFF FAIL: hold at 2 scan inputs)
+     - +5.2
+     - 0
+     - -14.6 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 35,483 (R7 and 75 new buffers)
+     - 5,188.2
+   * - T1 routed (belchen_enc_route4.rst)
+     - a4c7012 to the detailed route, 0824574 for finish and GDS
+     - belchen_enc
+     - 6_final and GDS, whole sign-off run (SIGNOFF FAIL: equiv, rtl, ir, slack, clocks, electrical, and 18 stale pending rows); routed repair stopped
+     - -172.5 (sign-off)
+     - -3,074.2 (flow)
+     - -263.2 (sign-off, func, SS); -347.0 in shift
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58,118
+     - 9,506.6

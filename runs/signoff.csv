@@ -1,4 +1,22 @@
 name,figure,value
+belchen_enc,bench_delay_depth,11
+belchen_enc,bench_latency_cycles,14
+belchen_enc,bench_line_rate_gbps,270.51
+belchen_enc,cell_area_um2,9506.55
+belchen_enc,core_area_um2,285499
+belchen_enc,die_area_um2,288557
+belchen_enc,excepted_endpoints,4932
+belchen_enc,exceptions,15
+belchen_enc,hold_slack_ns,-0.346957
+belchen_enc,latency_over_depth,3
+belchen_enc,max_delays_ns,9.352
+belchen_enc,multicycles,5
+belchen_enc,period_ns,0.941
+belchen_enc,power_mw,400.359
+belchen_enc,setup_slack_ns,-0.172496
+belchen_enc,synth_cells,38864
+belchen_enc,timed_endpoints,73355
+belchen_enc,wire_length_um,1.10954e+06
 enc_port,bench_delay_depth,11
 enc_port,bench_latency_cycles,14
 enc_port,bench_line_rate_gbps,270.51
@@ -18,16 +36,16 @@ enc_port,wire_length_um,366433
 enc_port.eco,bench_delay_depth,11
 enc_port.eco,bench_latency_cycles,14
 enc_port.eco,bench_line_rate_gbps,270.51
-enc_port.eco,cell_area_um2,5188.25
+enc_port.eco,cell_area_um2,5188.18
 enc_port.eco,core_area_um2,26959.2
 enc_port.eco,die_area_um2,27688.5
 enc_port.eco,excepted_endpoints,2928
 enc_port.eco,exceptions,6
-enc_port.eco,hold_slack_ns,-0.01435
+enc_port.eco,hold_slack_ns,-0.014561
 enc_port.eco,multicycles,5
 enc_port.eco,period_ns,0.941
-enc_port.eco,power_mw,45.0254
-enc_port.eco,setup_slack_ns,0.006702
+enc_port.eco,power_mw,45.0223
+enc_port.eco,setup_slack_ns,0.00523
 enc_port.eco,synth_cells,24323
 enc_port.eco,timed_endpoints,31912
-enc_port.eco,wire_length_um,366021
+enc_port.eco,wire_length_um,366041
