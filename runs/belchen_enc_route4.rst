@@ -17,7 +17,7 @@ T1's detailed route (``belchen_enc_route3.rst``; flow of ``a4c7012`` with the de
    [INFO ANT-0002] Found 0 net violations.
    wrote build/belchen_enc/5_route.odb
 
-The previous session's stop ended the stage during its extraction, after the database was written, so the stage's
+A stop of the machine ended the stage during its extraction, after the database was written, so the stage's
 last lines (extraction, SPEF and reports: ``route.tcl`` from ``extract_parasitics`` on) ran in a session of their own
 on that database, with the same commands:
 

@@ -20,7 +20,7 @@ The design as a whole is therefore not signed off.
 The partition's outline is derived from its synthesised standard-cell area at that commit, 3,505.7 um2 (24,329 cells), times 1.20 for scan, tree and repair, plus 8,730.1 um2 of SRAMs, at 48%: a core of 133.5 x 202.0 um.
 After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition's figures come from run R7 (flow of `a4c7012`); the top's from run T1 (flow of `a4c7012` to its detailed route, finish and GDS with the flow of `0824574`); the own checks (flat timing, scan shift, targets) ran on T1's and R7's final databases in this commit's flow.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits. The partition's figures come from run R7 (flow of `a4c7012`); the top's from run T1 (flow of `a4c7012` to its detailed route, finish and GDS with the flow of `0824574`); the own checks (flat timing, scan shift, targets) ran on T1's and R7's final databases with the scripts of `0824574`.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
@@ -43,7 +43,7 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, bench run of d357d34 |
 | ECO on the late kit | partition: E2 and E3 meet setup (+6.7 and +5.2 ps) and every check but hold at two scan inputs (-14.4 and -14.6 ps at FF, SIGNOFF FAIL); top not run | E2, E3 |
 
-Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, a hold ECO stage, fill, GDS and per-corner views, signed off (R7); the top's floorplan, seeded placement, clock tree, global and detailed route, fill and GDS (T1), with its whole sign-off run recorded; the own checks, run in this session: scan shift (passes at both levels) and targets on the final databases, flat timing on the top's final netlist and SPEF with the partitions', and the four-state reset check (passes on the RTL and the synthesised netlists).
+Closed: specification, interface, review and integration documents; RTL of both levels, frozen; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition through routing, repair, a hold ECO stage, fill, GDS and per-corner views, signed off (R7); the top's floorplan, seeded placement, clock tree, global and detailed route, fill and GDS (T1), with its whole sign-off run recorded; the own checks: scan shift (passes at both levels) and targets on the final databases, flat timing on the top's final netlist and SPEF with the partitions', and the four-state reset check (passes on the RTL and the synthesised netlists).
 Open (each with its figure in `signoff/pending`): the top's timing (setup on long buffered wires, hold at the ports' capture registers, the scan inputs of the writer's delayed broadcast registers and the ring's unbalanced tree), its port skew, slew and IR drop, the comparison of its netlist with the RTL at the first partition's scan inputs and at the input slices' ready registers, and its routed repair stage; the partition's utilisation (51.6% against 48%); the late kit ECO at both levels; the top's hand-off views.
 
 ## Building
@@ -56,7 +56,8 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
 | `make back_end-enc_port` | partition clock tree, routing, repair round, hold ECO stage, fill, GDS and per-corner views |
-| `make back_end-belchen_enc` | the same for the top |
+| `make back_end-belchen_enc` | the top's clock tree, global and detailed route, fill and GDS (its routed repair stage, `make repair-belchen_enc`, is out of the chain) |
+| `make picture-routed-enc_port`, `make picture-routed-belchen_enc` | the routed pictures in `runs/`, drawn from each level's final DEF |
 | `make eco-enc_port`, `make eco-belchen_enc` | the late kit ECO on each level's final database |
 | `make signoff` | every level from a clean checkout, ECOs included, then `signoff` and the own checks |
 | `make depths` | the bench at every delay depth from 7 to 11 |
