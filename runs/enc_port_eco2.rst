@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 E2: the partition's late kit ECO with the clock wires kept
-=========================================================
+==========================================================
 
 E1 (``enc_port_eco1.rst``) met setup and hold in its own timing, but ``repair_routed``'s full reroute moved the clock
 wires, and the new extraction read setup -4.9 ps and hold -13.8 ps. E2 replaces that call in ``flow/enc_port/eco.tcl``
