@@ -29,14 +29,12 @@ build/belchen_enc/5_2_repair.stamp: build/belchen_enc/5_route.odb FORCE
 build/belchen_enc/5_2_repair.odb: build/belchen_enc/5_2_repair.stamp
 	$(call top_stage,,flow/belchen_enc/repair.tcl,build/belchen_enc/5_2_repair.log)
 
-# The finish starts from the detailed route. The routed repair stage
-# (5_2_repair, make repair-belchen_enc) is out of the chain: in run T1 its
-# router stopped twice at DRT-1231 on the scan enable pins of flip-flops
-# beside repaired cells, and each new detailed_route of the session
-# routed the whole die again (17,429 violations after the second call's
-# first pass, 19,908 after the third call's), so the stage was stopped
-# after 2 h 40 min.
-build/belchen_enc/6_final.stamp: build/belchen_enc/5_route.odb FORCE
+# The finish starts from the routed repair stage, which repairs slew,
+# setup and hold on the extracted route and routes the nets it changes
+# alone (flow/belchen_enc/repair_round.tcl). In run T1 an earlier form of
+# that stage rerouted the whole die after the router stopped at DRT-1231,
+# and the stage was out of the chain until it had a hold step.
+build/belchen_enc/6_final.stamp: build/belchen_enc/5_2_repair.odb FORCE
 	@$(STAMP) $@ $< flow/belchen_enc/finish.tcl $(TOP_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/6_final.odb: build/belchen_enc/6_final.stamp

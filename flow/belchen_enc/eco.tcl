@@ -165,8 +165,6 @@ if {$step eq "eco"} {
     read_corners {SS FF}
     apply_dont_use
     apply_late_kit
-    read_built_sdc
-    free_scan_enable
     top_route_layers
     remove_fillers
     set banned_before [llength [banned_instances]]
@@ -185,13 +183,18 @@ if {$step eq "eco"} {
     # Nets that repair changes are estimated from their placement, not
     # timed on their stale annotation (as in the partition's ECO).
     est::set_parasitics_src placement
+    # The SDC follows the SPEF, so that its budgets count from the register
+    # nearest the extracted mean arrival (route.tcl).
+    read_built_sdc
+    free_scan_enable
     report_stage 7_eco_initial
 
     # ECO ROUND
     # The top's own round (repair_round.tcl), as in its repair stage: the
     # banned cells are swapped before its clock slew step, and only the
-    # nets whose pins changed are routed again.
-    top_repair_routed 7_eco 55 {-droute_end_iter 64 -verbose 1}
+    # nets whose pins changed are routed again. Hold is repaired under the
+    # late capacitance, and test_mode is freed for the electrical repair.
+    top_repair_routed 7_eco 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode}
     check_placed
 
     set banned_after [llength [banned_instances]]
@@ -238,6 +241,7 @@ if {$step eq "eco"} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build_dir/7_eco.spef
     }
+    read_built_sdc
     report_stage 7_eco
     report_cells $report_dir/7_eco_cells.txt
     puts [format "SLVT %.1f%% of cells" [slvt_share]]

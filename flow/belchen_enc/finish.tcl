@@ -5,10 +5,8 @@ source flow/belchen_enc/session.tcl
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
 
 if {$step eq "final"} {
-    # The detailed route's database; the routed repair stage is out of the
-    # chain (flow/top.mk).
-    open_top_stage 5_route.odb
-    read_built_sdc
+    # The routed repair stage's database (5_2_repair).
+    open_top_stage 5_2_repair.odb
 
     # FILL
     # Plain fillers close every row. Decap cells are left out, since placed
@@ -54,6 +52,7 @@ if {$step eq "final"} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build_dir/6_final.spef
     }
+    read_built_sdc
     report_stage 6_final
     report_cells $report_dir/6_final_cells.txt
     exit

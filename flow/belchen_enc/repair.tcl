@@ -1,39 +1,39 @@
 source flow/belchen_enc/session.tcl
 open_top_stage 5_route.odb
-read_built_sdc
-free_scan_enable
 top_route_layers
 
 # PARASITICS
-# Repair reads the extracted values, and nets that it changes are timed
-# from their pins alone until the final extraction (EST-0027).
+# Repair reads the extracted values; a net that it changes is estimated
+# from its placement, since a kept annotation hid a split net's new load
+# from the partition's ECO (run E3). The SDC is read after the SPEF, so
+# that its budgets count from the register nearest the mean arrival on
+# the extracted tree, as in sign-off (route.tcl).
 if {![grt::have_routes]} {
     global_route -congestion_iterations 30 -allow_congestion
 }
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_route.spef
 }
+est::set_parasitics_src placement
+read_built_sdc
+free_scan_enable
 report_stage 5_2_repair_initial
 
 # REPAIR
 # Clock pins are held to 55 ps at SS, against 60 ps at TT in sign-off.
 # The partition's round (repair_routed) routes every wire again, clock nets
-# too; at the top, with 59,000 cells on 1,172 um of strips, that costs a
+# too; at the top, with 65,000 cells on 1,244 um of strips, that costs a
 # second detailed route and moves the strip trees' skew. The top's round
 # therefore keeps every wire whose net kept its pins, and routes the
 # changed nets alone; should the router stop on a pin without an access
 # point (DRT-1231), the nets around that pin lose their wires as well
 # (detailed_route_cleared).
-# Hold is not repaired in this round. After the tree stage's bounded
-# repair (5,766 buffers in T1) 7,518 endpoints still missed (5_1_grt),
-# 4,000 of them the packet-buffer inputs into the input slices by about
-# 60 ps each (their registers' clock arrives after the mean arrival that
-# the budget counts from, and OCV adds 5% on each side), which would take
-# about five buffers each; a bounded round cannot close that, and routing
-# its buffers would cost as much as a detailed route. Hold at the top is
-# left to a stage of its own once the slices' clock arrival is set.
+# Hold is repaired in the same round with the flow's margin. The tree
+# stage repairs the input slices' port paths on placement parasitics; what
+# the extracted tree leaves is mended here. test_mode is freed for the
+# electrical repair alone, as in the partition.
 source flow/belchen_enc/repair_round.tcl
-top_repair_routed 5_2_repair 55 {-droute_end_iter 64 -verbose 1}
+top_repair_routed 5_2_repair 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode}
 
 check_placed
 report_cells $report_dir/5_2_repair_cells.txt
@@ -45,5 +45,6 @@ write_spef $build_dir/5_2_repair.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_2_repair.spef
 }
+read_built_sdc
 report_stage 5_2_repair
 puts [format "SLVT %.1f%% of cells" [slvt_share]]

@@ -1,10 +1,13 @@
 # THE TOP'S ROUTED REPAIR ROUND
 # Used by the routed repair stage (repair.tcl) and the late kit ECO
-# (eco.tcl). Clock slew, electrical repair and setup; the round keeps
-# every wire whose net kept its pins and routes the changed nets alone.
-# Detailed routing stays on M2 to M7, as in the route stage.
+# (eco.tcl). Clock slew, electrical repair, setup and hold; the round
+# keeps every wire whose net kept its pins and routes the changed nets
+# alone. Detailed routing stays on M2 to M7, as in the route stage.
+# Ports listed in free_ports leave case analysis for the electrical repair
+# alone, since repair_design skips a net under case analysis (the
+# partition's test_mode net in R8). An empty hold_margin leaves hold out.
 source flow/lib/hold_eco.tcl
-proc top_repair_routed {stage clock_slew route_args} {
+proc top_repair_routed {stage clock_slew hold_margin route_args {free_ports {}}} {
     set before_cells {}
     foreach inst [[level_block] getInsts] {
         dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -16,8 +19,17 @@ proc top_repair_routed {stage clock_slew route_args} {
 
     global_route -start_incremental
     repair_clock_slew $clock_slew
+    foreach port $free_ports {
+        unset_case_analysis [get_ports $port]
+    }
     repair_design -slew_margin 20 -cap_margin 10
+    foreach port $free_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
+    if {$hold_margin ne ""} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin
+    }
 
     set changed_cells {}
     foreach inst [[level_block] getInsts] {

@@ -14,8 +14,18 @@ proc congestion_markers {file} {
     return $markers
 }
 
+# THE BUDGETS' REFERENCE REGISTER
+# The SDC counts each port budget from the register whose clock arrives
+# nearest the mean (at_mean_arrival), chosen from the parasitics loaded
+# when it is read. Read before any estimate, it chose from wireless
+# timing: in T2e's global route the reference came 35.7 ps (SS) and
+# 29.2 ps (FF) before the mean of the placement estimate, and the input
+# slices' hold misses (-28.4 ps on 1,985 endpoints) were mostly that
+# offset. Sign-off reads the SDC after extraction. Each session therefore
+# reads it once parasitics are loaded, and again after global routing.
 if {$step eq "global"} {
     open_top_stage 4_cts.odb
+    estimate_parasitics -placement
     read_built_sdc
     free_scan_enable
     top_route_layers
@@ -33,6 +43,8 @@ if {$step eq "global"} {
     global_route -congestion_iterations 30 -allow_congestion -resistance_aware -critical_nets_percentage 10 \
         -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
+    read_built_sdc
+    free_scan_enable
     report_stage 5_1_grt_initial
     set overflow [congestion_markers $report_dir/5_1_grt_congestion.rpt]
     if {$overflow > 0} {
@@ -57,6 +69,8 @@ if {$step eq "global"} {
     check_placed
     global_connect
     estimate_parasitics -global_routing
+    read_built_sdc
+    free_scan_enable
     report_stage 5_1_grt
     puts [format "SLVT %.1f%% of cells" [slvt_share]]
     report_cells $report_dir/5_1_grt_cells.txt
@@ -71,7 +85,6 @@ if {$step eq "global"} {
 # which is in range above only for global routing's sake, is taken out
 # again: signals route on M2 to M7 and the trees on M4 to M7.
 open_top_stage 5_1_grt.odb
-read_built_sdc
 top_route_layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
@@ -120,4 +133,5 @@ write_spef $build_dir/5_route.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_route.spef
 }
+read_built_sdc
 report_stage 5_route

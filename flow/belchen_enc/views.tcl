@@ -30,16 +30,17 @@ set view_sdc $view_dir/belchen_enc.views.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle [regsub -all -line {^\s*set_driving_cell .*$} $text ""]
 close $handle
-set ::clock_tree_built 1
-read_checked_sdc $view_sdc
 
 # PARASITICS
 # The stage's own extraction: the kit's rules for the frozen top, the late
-# kit's for the ECO.
+# kit's for the ECO. The SDC is read after it, so that the budgets count
+# from the register nearest the extracted mean arrival (route.tcl).
 if {![file exists $build_dir/$stage.spef]} {
     fail "$build_dir/$stage.spef not found"
 }
 read_spef $build_dir/$stage.spef
+set ::clock_tree_built 1
+read_checked_sdc $view_sdc
 
 # TIMING VIEW
 write_timing_model -library_name belchen_enc_$corner -cell_name belchen_enc $view_dir/belchen_enc_$corner.lib
