@@ -8,26 +8,29 @@ top_route_layers
 # from the partition's ECO (run E3). The SDC is read after the SPEF, so
 # that its budgets count from the register nearest the mean arrival on
 # the extracted tree, as in sign-off (route.tcl).
-if {![grt::have_routes]} {
-    global_route -congestion_iterations 30 -allow_congestion
-}
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_route.spef
 }
 est::set_parasitics_src placement
 read_built_sdc
 free_scan_enable
+
+# GUIDES
+# The round routes every signal net again from these guides, so they are
+# made as in the global route stage, resistance-aware on the extracted
+# timing (route.tcl).
+if {![grt::have_routes]} {
+    global_route -congestion_iterations 30 -allow_congestion -resistance_aware -critical_nets_percentage 10
+}
 report_stage 5_2_repair_initial
 
 # REPAIR
 # Clock pins are held to 55 ps at SS, against 60 ps at TT in sign-off.
-# The partition's round (repair_routed) routes every wire again, clock nets
-# too; at the top, with 65,000 cells on 1,244 um of strips, that costs a
-# second detailed route and moves the strip trees' skew. The top's round
-# therefore keeps every wire whose net kept its pins, and routes the
-# changed nets alone; should the router stop on a pin without an access
-# point (DRT-1231), the nets around that pin lose their wires as well
-# (detailed_route_cleared).
+# The round (repair_round.tcl) keeps the clock nets' wires, so that the
+# strip trees' skew stays as extracted, and routes every signal net again
+# from the updated guides; should the router stop on a pin without an
+# access point (DRT-1231), the nets around that pin lose their wires as
+# well (detailed_route_cleared). When nothing changes, every wire stays.
 # Hold is repaired in the same round with the flow's margin. The tree
 # stage repairs the input slices' port paths on placement parasitics; what
 # the extracted tree leaves is mended here. test_mode is freed for the

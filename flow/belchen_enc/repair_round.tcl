@@ -1,8 +1,9 @@
 # THE TOP'S ROUTED REPAIR ROUND
 # Used by the routed repair stage (repair.tcl) and the late kit ECO
 # (eco.tcl). Clock slew, electrical repair, setup and hold; the round
-# keeps every wire whose net kept its pins and routes the changed nets
-# alone. Detailed routing stays on M2 to M7, as in the route stage.
+# keeps the wires of the clock nets whose pins stayed and routes every
+# signal net again. Detailed routing stays on M2 to M7, as in the route
+# stage.
 # Ports listed in free_ports leave case analysis for the electrical repair
 # alone, since repair_design skips a net under case analysis (the
 # partition's test_mode net in R8). An empty hold_margin leaves hold out.
@@ -87,14 +88,29 @@ proc top_repair_routed {stage clock_slew hold_margin route_args {free_ports {}}}
             dict set dirty $name $net
         }
     }
+    # Every signal wire is routed again from the updated guides, and the
+    # clock nets keep theirs unless their pins changed, as in the
+    # partition's hold stage and ECO round. A detailed_route on the routed
+    # top works through the whole die whatever it is given: in T1 the
+    # round that destroyed 471 changed nets alone took 43 minutes for the
+    # router's first pass and left 17,429 violations against the kept
+    # wires, and stopped twice at DRT-1231. A trial that held every other
+    # net as fixed special wiring (in a scratch session from the DEF) left
+    # 1,421 violations after two passes on the partition (T3 record).
     set destroyed 0
-    dict for {name net} $dirty {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+    set clocks_kept 0
+    foreach net [[level_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
         }
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $dirty [$net getName]]} {
+            incr clocks_kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    puts "repair changed [llength $changed_cells] cells and [dict size $dirty] nets; $destroyed wires destroyed"
+    puts "repair changed [llength $changed_cells] cells and [dict size $dirty] nets; $destroyed wires destroyed, $clocks_kept clock nets keep theirs"
     global_route -end_incremental -congestion_report_file $::report_dir/${stage}_congestion.rpt
     # Detailed routing stays on M2 to M7, as in the route stage.
     set_routing_layers -signal M2-M7 -clock M4-M7
