@@ -1,4 +1,10 @@
-# ECO ROUTING OF THE CHANGED NETS ALONE
+# ECO ROUTING OF THE CHANGED NETS ALONE (TRIAL, NOT IN THE FLOW)
+# No stage sources this file. Its one trial, on R8's routed partition with
+# 31 cells' nets opened (93 nets, and 1,995 released beside them), left
+# 7,471 violations after the router's first pass and 1,421 after its
+# second, 11 minutes each on 3 threads, mostly shorts and end-of-line
+# keep-outs against the held wiring, and was stopped (T3 record,
+# runs/belchen_enc_route5.rst).
 # The session has placed its new and changed cells and destroyed the wires
 # of every net whose pins changed. The layout goes out as DEF, a scratch
 # session (flow/lib/eco_route_scratch.tcl) holds every other routed net as
