@@ -148,8 +148,8 @@ The kept register block, the macro placement in the wider core and the ECO's par
    * - C6
      - Nothing in the chain repairs the top's hold after the tree stage. T2b's tree stage stopped at its 15% bound (RSZ-0060 after 5,621 hold buffers) with 2,856 endpoints left, 2,543 of them input slice D pins. The reason given in ``session.tcl`` holds (a reference-pin input delay carries no clock path, so it gets no reconvergence credit, 0.00 ps for ``in_data[768]`` though its reference shares 527 ps of tree at SS), but ``in_data[768]`` needed five BUFx2, not two or three, to meet FF by +4.2 ps, so the 2,328 input bits alone need about 11,600. ``route.tcl`` leaves the rest to the routed repair stage, which is out of the chain and has no hold step, and the top's ECO round has none either.
      - high
-     - A routed hold stage for the top that keeps the clock wires, as the partition's ``5_3_hold``. Fewer buffers per input by placing the input slices' branches up to about 35 ps before the mean, which the skew rule allows, at the cost of the boundary hold into the partitions (+36.8 ps at FF in T2b). Open.
-     - open
+     - The routed repair stage now repairs hold and is back in the chain ahead of the finish; it keeps the clock wires, as the partition's ``5_3_hold`` (made, not run yet). Part of the misses at global route came from the flow, not the tree: its global route stage read the SDC before any parasitics, so ``at_mean_arrival`` chose a reference register 29 to 36 ps before the mean. With the SDC read after the parasitics, T3's global route met hold on every ``in_*`` path and left 67 endpoints, all ``ring_clk`` inputs of the ring node (-28.5 ps). The tree stage still inserts 13,441 hold buffers for the budgets' missing common-clock credit.
+     - T3 global route (``runs/belchen_enc_route5.rst``); routed repair stage not run yet
    * - C7
      - The IR analysis's landing points in ``signoff/belchen_enc.toml`` were written for the 1,171.9 um die and end at x 1,134.28 um (VDD) and 1,091.08 um (VSS). On the wider die (1,244.3 um) ``u_port7`` spans x 1,098.6 to 1,243.2 um, so it has no VSS landing point over it and one VDD column. T1's worst VSS drop already lay 60 um east of the last VSS point (1,151.6, 11.9).
      - high
@@ -168,7 +168,7 @@ The kept register block, the macro placement in the wider core and the ECO's par
    * - C10
      - ``make eco-belchen_enc`` runs ``top_repair_routed``, the round of the routed repair stage that T1 stopped after 2 h 40 min (C15). The stage left the frozen chain, but the top's ECO, which the job ends with, still depends on it, and its round has no hold repair under the late capacitance.
      - high
-     - The round must route the nets it clears alone, and gain a hold step, before the top's ECO can run. Open.
+     - The round now repairs hold, frees ``test_mode`` for its electrical repair, estimates the nets it changes, and routes every signal net again with the clock wires kept (made). Routing the cleared nets alone is not possible with this router (C15).
      - ``make eco-belchen_enc``, not run yet
    * - C11
      - T1's tree spread the clock latency from 221.4 to 1,029.1 ps and left 1,696 of 7,290 port registers outside 47.05 ps of the mean (worst 147.9 ps, ``u_out_slice7.room``). The ``ring_clk`` taps came 300 ps apart (359.3 ps against 250 ps).
@@ -193,8 +193,8 @@ The kept register block, the macro placement in the wider core and the ECO's par
    * - C15
      - T1's routed repair stopped at DRT-1231 on scan-enable pins beside repaired cells (``u_out_slice2.g_group[2].skid_bits[40]``, then ``u_counters5.g_counter[0].snapshot_low_n[8]``), and each later ``detailed_route`` routed the whole die again (17,429 and 19,908 violations) until the stage was stopped.
      - high
-     - The stage left the chain and the finish starts from the detailed route (made). Why a cleared window makes the router work on the whole die is open, and T1's slew misses (186 pins, up to 0.85 ns), the top's routed hold (C6) and its ECO (C10) now have no stage after detailed routing.
-     - open
+     - The router works through the whole die on every call, whatever is left open: T1's call after clearing took 43 minutes for its first pass, as long as its full route's (42 minutes), and left 17,429 violations against the kept wires. Holding every other net as fixed special wiring did not help (1,421 violations after two passes on the partition, ``runs/belchen_enc_route5.rst``). The round therefore routes every signal net again from resistance-aware guides with the clock wires kept, as the partition does, and the stage is back in the chain (made), at the cost of a second detailed route.
+     - routed repair stage, not run yet
    * - C16
      - T1's ``rtl`` check found 16 registers differing from the RTL, the input slices' ``ready_q`` among them, and the record put it down to the partition's combinational ``in_ready`` (``advance & ready_q``). That path is timed in the top (+331 ps setup in T1's sign-off). A counterexample from an unmatched start state showed that synthesis had merged ``release_count[0]`` into ``port_reset_n``, which has the same next state.
      - medium
