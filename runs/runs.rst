@@ -448,3 +448,25 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 31,631
      - 4,903.6
+   * - T3 (belchen_enc_route5.rst)
+     - 0def075
+     - belchen_enc (R8's final views, SDC read after the parasitics)
+     - global route
+     - +2.7
+     - 0
+     - -30.3 (70 endpoints, ring node inputs)
+     - 0
+     - 
+     - 64,711
+     - 9,890.0
+   * - T3 hold at global route (belchen_enc_route5.rst)
+     - 0def075 with hold repair in the global route stage, reverted
+     - belchen_enc
+     - hold repair at global route (stopped after 30 minutes on 523 endpoints)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
