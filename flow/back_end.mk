@@ -6,6 +6,8 @@ BACK_END_LIB := flow/lib/back_end.tcl $(PNR_LIB) flow/enc_port/setup.tcl constra
 
 back_end_stage = mkdir -p build/enc_port/logs && NUM_THREADS=$(BACK_END_NUM_THREADS) $(1) openroad -no_init -exit $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
+
+.PHONY: fix-enc_port
 .PHONY: cts-enc_port grt-enc_port route-enc_port repair-enc_port hold-enc_port final-enc_port views-enc_port back_end-enc_port
 
 build/enc_port/4_cts.stamp: build/enc_port/3_place.odb FORCE
@@ -40,7 +42,15 @@ build/enc_port/5_3_hold.stamp: build/enc_port/5_2_repair.odb FORCE
 build/enc_port/5_3_hold.odb: build/enc_port/5_3_hold.stamp
 	$(call back_end_stage,,flow/enc_port/hold_eco.tcl,build/enc_port/logs/5_3_hold.log)
 
-build/enc_port/6_final.stamp: build/enc_port/5_3_hold.odb FORCE
+# Last repair on the routed database: what the hold stage's reroute took
+# back is repaired by the round that keeps the clock wires.
+build/enc_port/5_4_fix.stamp: build/enc_port/5_3_hold.odb FORCE
+	@$(STAMP) $@ $< build/enc_port/5_3_hold.spef flow/enc_port/fix.tcl flow/lib/eco_round.tcl flow/lib/hold_eco.tcl flow/lib/repair.tcl $(BACK_END_LIB) $(PNR_TOOLS)
+
+build/enc_port/5_4_fix.odb: build/enc_port/5_4_fix.stamp
+	$(call back_end_stage,,flow/enc_port/fix.tcl,build/enc_port/logs/5_4_fix.log)
+
+build/enc_port/6_final.stamp: build/enc_port/5_4_fix.odb FORCE
 	@$(STAMP) $@ $< flow/enc_port/finish.tcl $(BACK_END_LIB) $(PNR_TOOLS) --text "$$(klayout -v)"
 
 build/enc_port/6_final.odb build/enc_port/6_final.def build/enc_port/6_final.gds &: build/enc_port/6_final.stamp
@@ -61,6 +71,7 @@ grt-enc_port: build/enc_port/5_1_grt.odb
 route-enc_port: build/enc_port/5_route.odb
 repair-enc_port: build/enc_port/5_2_repair.odb
 hold-enc_port: build/enc_port/5_3_hold.odb
+fix-enc_port: build/enc_port/5_4_fix.odb
 final-enc_port: build/enc_port/6_final.gds
 views-enc_port: build/enc_port/views/enc_port_SS.lib
 back_end-enc_port: final-enc_port views-enc_port

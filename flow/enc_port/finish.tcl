@@ -1,5 +1,5 @@
 source flow/lib/back_end.tcl
-open_stage 5_3_hold.odb
+open_stage 5_4_fix.odb
 read_built_sdc
 
 # FILL
