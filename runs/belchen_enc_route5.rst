@@ -82,7 +82,20 @@ It was stopped after that pass.
 
 The routed repair round (``flow/belchen_enc/repair_round.tcl``) therefore routes every signal net again from resistance-aware guides, with the clock nets keeping their wires unless their pins changed, as the partition's hold stage and ECO round do (commit ``217c717``).
 
+Detailed route of T3 (stopped by the kernel)
+============================================
+
+``make route-belchen_enc`` on 8 threads started from T3's global route at 17:55, beside R9's routing stages and, later, R9's sign-off run and ECO.
+The router's first pass took 63 minutes and left 32,160 violations (T1: 42 minutes, 29,247), and its second pass stood at 90% with 8,176 violations after 80 minutes (T1: 44 minutes for the whole pass) when the kernel ended it for want of memory at 20:23:
+
+::
+
+    Out of memory: Killed process 3014 (openroad.bin) total-vm:19030136kB, anon-rss:18479428kB
+
+The top's router holds about 18 GB; with R9's hold stage router (about 17 GB), its sign-off run and the ECO round at the same time, the machine's 48 GB ran out.
+The top's detailed route must run with at most one other large job beside it.
+
 Not run
 =======
 
-See the detailed route section below for what was routed; the routed repair stage, the finish and the whole sign-off run of T3 are recorded there or listed as not run.
+The top's detailed route, its routed repair stage (whose round now routes every signal net again with the clock wires kept), the finish and the sign-off run of T3 have not run.
