@@ -15,23 +15,23 @@ The partition `enc_port` was signed off as run R7 (SIGNOFF PASS, 27 checks, flow
 Run R8 rebuilds it with scan chains that follow the clock gates and a core widened from the measured growth (144.666 x 204.12 um, 47.7% utilisation): its whole sign-off run passes 27 checks and fails one, `electrical`, on six pins of the `test_mode` inverter's net (373.6 ps of slew against 320 ps), which repair skipped under case analysis; the flow now repairs that net, and the partition has not been rebuilt with it (`runs/enc_port_route4.rst`).
 The top `belchen_enc` was routed once (run T1, SIGNOFF FAIL: equivalence and RTL comparison, IR drop, slack, port skew, slew).
 Since then each cause has a fix in the flow or the RTL: the top's scan segment after the last partition, the input slice's release register kept (the RTL comparison's proven cause), a sized power grid with a bump array, a new clock tree, and the partition's new outline.
-The top's new flow has reached global route (runs T2a to T2g) with setup met, no overflow and hold open on about 2,000 input paths; it has not been routed, and the top has no routed hold stage yet.
+The top's new flow reaches global route with setup met and no overflow (run T3 on R8's final views: setup +2.7 ps, 70 hold endpoints left at -30.3 ps, all on the ring node's inputs). The input ports' hold misses of T2e came mostly from the flow reading the SDC before any parasitics, so that the port budgets' reference register lay 29 to 36 ps before the mean arrival; every top stage now reads it after them (`runs/belchen_enc_route5.rst`). The routed repair stage, back in the chain, now repairs hold and routes every signal net again with the clock wires kept, since the router works through the whole die on every call. T3's detailed route was ended by the kernel for want of memory beside the partition's runs, so the top has not been routed on the new flow and its sign-off has not run.
 The late kit ECO of the partition is **signed off** on R8: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 29 checks (run E4, `runs/enc_port_eco3.rst`), after E3's hold misses were traced to a stale parasitic annotation and the ECO stage fixed; the banned-cell check passes on its database. The top's ECO has not run.
 
 **RTL freeze** is declared at commit `d357d34`. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`: the one change since then keeps the input slice's release register (`runs/rtl_release_merge.rst`).
 The partition's outline is derived from its synthesised standard-cell area at freeze, 3,505.7 um2, times 1.45 for scan, tree and repair (1.48 measured in R7), plus 8,730.1 um2 of SRAMs, at 48%: a core of 142.5 x 202.0 um.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and its last repair stage with that of `d88c2f3`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +27.6 ps at SS, hold +9.4 ps at FF (R8; R7: +15.0 and +5.1 ps). Top: T1's sign-off setup -172.5 ps, hold -263.2 ps (SS) and -190.7 ps (FF) in func, -347.0 ps in shift; T2e at global route: setup +6.0 ps, hold -28.4 ps on 1,985 endpoints | R7, R8, T1, T2e |
+| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +27.6 ps at SS, hold +9.4 ps at FF (R8; R7: +15.0 and +5.1 ps). Top: T1's sign-off setup -172.5 ps, hold -263.2 ps (SS) and -190.7 ps (FF) in func, -347.0 ps in shift; T3 at global route: setup +2.7 ps, hold -30.3 ps on 70 endpoints (ring node inputs; T2e: -28.4 ps on 1,985) | R7, R8, T1, T3 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | R7 (bench) |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R7 (bench), `make depths` at d357d34 |
 | partition about 26,000 cells | 24,329 synthesised, 31,595 routed (R7: 35,408) | R8 |
-| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 65,199 at global route (T2e), 58,118 routed (T1) | T1, T2e |
-| SLVT at most 25% of cells | partition 0.1% of 31,595 cells (`make targets`); top 0.3% at global route (T2e) | R8, T2e |
+| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 64,711 at global route, 13,441 of them hold buffers on the port paths (T3), 58,118 routed (T1) | T1, T3 |
+| SLVT at most 25% of cells | partition 0.1% of 31,595 cells (`make targets`); top 0.5% at global route (T3) | R8, T3 |
 | partition utilisation 48% | 47.4% routed (cells 4,898.6 and macros 8,730.1 um2 over a core of 28,780.5 um2, `make targets`), 45.1% placed; R7 51.6% (missed) | R7, R8 |
 | channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
 | outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
