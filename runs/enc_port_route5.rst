@@ -55,3 +55,33 @@ Fix
 ---
 
 A last repair stage on the routed database (``5_4_fix``, ``flow/enc_port/fix.tcl``, commit ``d88c2f3``) times the hold stage's extraction with the SDC read after it, repairs what is left under the same port allowance with the round that keeps the clock wires (``flow/lib/eco_round.tcl``, as the ECO), and changes nothing where nothing misses. The finish starts from it.
+
+R9b: R9 with the last repair stage
+==================================
+
+``make back_end-enc_port`` on R9's build folder with the flow of ``d88c2f3``, 7 threads; only the new stage, the finish and the views ran.
+
+.. code-block:: text
+
+   stage 5_4_fix_initial setup WNS 11.9 ps TNS 0.0 ps hold WNS -3.1 ps      (the SDC read after the SPEF: sign-off read -3.2 ps)
+   stage 5_4_fix_allowance setup WNS 11.9 ps TNS 0.0 ps hold WNS -15.1 ps
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+   ECO round: 48 cells changed, 0 clock nets touched; 31898 nets lose their wires, 1395 clock nets keep them
+   detailed route: 14,284 violations after the first pass, 0 after the eighth (1 h 12 min)
+   stage 5_4_fix setup WNS 11.7 ps TNS 0.0 ps hold WNS 3.4 ps    cells 31,828, area 4,916.3 um2
+
+Sign-off of R9b
+---------------
+
+``signoff run signoff/enc_port.toml`` (whole run, 13 min, at ``15d5b60``, whose partition flow equals ``d88c2f3``'s):
+
+::
+
+    figures: cell_area_um2=4916.3 wire_length_um=3.4589e+05 power_mw=44.125 setup_slack_ns=0.011731 hold_slack_ns=0.003316
+    clock_slew_ps=50.561 port_skew_ns=0.0397 ir_drop_pct=0.572
+    SIGNOFF PASS enc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make scan-check-enc_port`` on R9b: SCAN PASS.
+Utilisation from these figures: (4,916.3 + 8,730.1) / 28,780.5 um2 = 47.4%.
+The late kit ECO has not run on R9b, and the top has not used its views yet.

@@ -470,3 +470,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 
      - 
+   * - R9, R9b (enc_port_route5.rst)
+     - e0797e9 (R9), d88c2f3 (R9b's last repair stage, finish and views)
+     - enc_port (test_mode freed for repair; last repair stage)
+     - 6_final and views; sign-off: R9 FAIL (hold -3.2 ps), R9b SIGNOFF PASS
+     - +11.7 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 31,828
+     - 4,916.3

@@ -10,42 +10,42 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ## Status
 
-Neither level is signed off on the flow of this checkout yet.
-The partition `enc_port` was signed off as run R7 (SIGNOFF PASS, 27 checks, flow of `a4c7012`) at 51.6% utilisation, against 48 +/- 2%.
-Run R8 rebuilds it with scan chains that follow the clock gates and a core widened from the measured growth (144.666 x 204.12 um, 47.7% utilisation): its whole sign-off run passes 27 checks and fails one, `electrical`, on six pins of the `test_mode` inverter's net (373.6 ps of slew against 320 ps), which repair skipped under case analysis; the flow now repairs that net, and the partition has not been rebuilt with it (`runs/enc_port_route4.rst`).
+The partition `enc_port` is **signed off** on the flow of this checkout: run R9b gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, `runs/enc_port_route5.rst`), and the scan shift check passes on it.
+R9 rebuilt the partition from its floorplan with `test_mode` freed for every electrical repair (R8's only failure, six pins at 373.6 ps of slew); its sign-off then missed hold by 3.2 ps at FF on one broadcast port into a template SRAM, which the hold stage's full reroute had taken back, and a last repair stage on the routed database (`5_4_fix`, 43 hold buffers, clock wires kept) closed it.
+The top level is not signed off.
 The top `belchen_enc` was routed once (run T1, SIGNOFF FAIL: equivalence and RTL comparison, IR drop, slack, port skew, slew).
 Since then each cause has a fix in the flow or the RTL: the top's scan segment after the last partition, the input slice's release register kept (the RTL comparison's proven cause), a sized power grid with a bump array, a new clock tree, and the partition's new outline.
 The top's new flow reaches global route with setup met and no overflow (run T3 on R8's final views: setup +2.7 ps, 70 hold endpoints left at -30.3 ps, all on the ring node's inputs). The input ports' hold misses of T2e came mostly from the flow reading the SDC before any parasitics, so that the port budgets' reference register lay 29 to 36 ps before the mean arrival; every top stage now reads it after them (`runs/belchen_enc_route5.rst`). The routed repair stage, back in the chain, now repairs hold and routes every signal net again with the clock wires kept, since the router works through the whole die on every call. T3's detailed route was ended by the kernel for want of memory beside the partition's runs, so the top has not been routed on the new flow and its sign-off has not run.
-The late kit ECO of the partition is **signed off** on R8: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 29 checks (run E4, `runs/enc_port_eco3.rst`), after E3's hold misses were traced to a stale parasitic annotation and the ECO stage fixed; the banned-cell check passes on its database. The top's ECO has not run.
+The late kit ECO of the partition was signed off on R8: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 29 checks (run E4, `runs/enc_port_eco3.rst`), after E3's hold misses were traced to a stale parasitic annotation and the ECO stage fixed; the banned-cell check passes on its database. The ECO has not run again on R9b, the partition now signed off, and the top's ECO has not run.
 
 **RTL freeze** is declared at commit `d357d34`. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`: the one change since then keeps the input slice's release register (`runs/rtl_release_merge.rst`).
 The partition's outline is derived from its synthesised standard-cell area at freeze, 3,505.7 um2, times 1.45 for scan, tree and repair (1.48 measured in R7), plus 8,730.1 um2 of SRAMs, at 48%: a core of 142.5 x 202.0 um.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and its last repair stage with that of `d88c2f3`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +27.6 ps at SS, hold +9.4 ps at FF (R8; R7: +15.0 and +5.1 ps). Top: T1's sign-off setup -172.5 ps, hold -263.2 ps (SS) and -190.7 ps (FF) in func, -347.0 ps in shift; T3 at global route: setup +2.7 ps, hold -30.3 ps on 70 endpoints (ring node inputs; T2e: -28.4 ps on 1,985) | R7, R8, T1, T3 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top: T1's sign-off setup -172.5 ps, hold -263.2 ps (SS) and -190.7 ps (FF) in func, -347.0 ps in shift; T3 at global route: setup +2.7 ps, hold -30.3 ps on 70 endpoints (ring node inputs; T2e: -28.4 ps on 1,985) | R8, R9b, T1, T3 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | R7 (bench) |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R7 (bench), `make depths` at d357d34 |
-| partition about 26,000 cells | 24,329 synthesised, 31,595 routed (R7: 35,408) | R8 |
+| partition about 26,000 cells | 24,323 synthesised, 31,828 routed (R9b; R7: 35,408) | R9b |
 | top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 64,711 at global route, 13,441 of them hold buffers on the port paths (T3), 58,118 routed (T1) | T1, T3 |
 | SLVT at most 25% of cells | partition 0.1% of 31,595 cells (`make targets`); top 0.5% at global route (T3) | R8, T3 |
-| partition utilisation 48% | 47.4% routed (cells 4,898.6 and macros 8,730.1 um2 over a core of 28,780.5 um2, `make targets`), 45.1% placed; R7 51.6% (missed) | R7, R8 |
+| partition utilisation 48% | 47.4% routed (cells 4,916.3 and macros 8,730.1 um2 over a core of 28,780.5 um2, from R9b's sign-off figures; R8 47.4% by `make targets`); R7 51.6% (missed) | R7, R8, R9b |
 | channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
 | outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (R7, R8); top routed on M2-M7 with M8 and M9 for power (T1) | R7, R8, T1 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R8); top 11.39% and 10.60% in T1 on its unsized grid; the sized grid with the bump array gave 1.54% and 1.57% on a scratch copy of T1's routed database (estimates) | R7, T1, G2c |
-| power | partition 44.12 mW (R8); top 400.36 mW with R7's partitions, of which 358.04 mW in the eight partitions (T1) | R8, T1 |
-| DRC and LVS | both pass at both levels | R8, T1 |
-| clock slew 60 ps at TT | partition 47.3 ps (R8); top 56.8 ps (T1) | R8, T1 |
-| skew at the port registers (47.05 ps for clk) | partition 39.8 ps (R8); top 147.9 ps for clk and 359.3 ps for ring_clk in T1; the new tree balances its strip taps within -21 to +7 ps at SS and -14 to +15 ps at FF on placement parasitics (T2d) | R7, T1, T2d |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top 11.39% and 10.60% in T1 on its unsized grid; the sized grid with the bump array gave 1.54% and 1.57% on a scratch copy of T1's routed database (estimates) | R7, T1, G2c |
+| power | partition 44.13 mW (R9b); top 400.36 mW with R7's partitions, of which 358.04 mW in the eight partitions (T1) | R8, T1 |
+| DRC and LVS | partition: both pass (R9b); top: both passed in T1 | R9b, T1 |
+| clock slew 60 ps at TT | partition 50.6 ps (R9b); top 56.8 ps (T1) | R8, T1 |
+| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top 147.9 ps for clk and 359.3 ps for ring_clk in T1; the new tree balances its strip taps within -21 to +7 ps at SS and -14 to +15 ps at FF on placement parasitics (T2d) | R7, T1, T2d |
 | testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, CI at this checkout |
-| ECO on the late kit | partition: SIGNOFF PASS on R8 (setup +15.2 ps, hold +8.0 ps, 36 cells and 5.0 um2 added, no banned cell); top not run | E4 |
+| ECO on the late kit | partition: SIGNOFF PASS on R8 (setup +15.2 ps, hold +8.0 ps, 36 cells and 5.0 um2 added, no banned cell); not yet run on R9b; top not run | E4 |
 
-Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition's flow through routing, repair, hold stage, fill, GDS and per-corner views; the top's flow through global route, with fill, GDS and the hand-off views scripted (the views written on T1's database); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, and the banned-cell check of the late kit with its failing-case test.
-Open (each with its figure in `signoff/pending`): the frozen partition's slew on the `test_mode` net (R8); the top's detailed route, routed hold stage and whole sign-off run on the new flow (its hold at the input ports, port skew, slew and IR drop are judged only at global route or on scratch databases); the top's late kit ECO; the hand-off views of the top.
+Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b); the top's flow through global route, with fill, GDS and the hand-off views scripted (the views written on T1's database); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, and the banned-cell check of the late kit with its failing-case test.
+Open (each with its figure in `signoff/pending`): the partition's late kit ECO on R9b; the top's detailed route, routed hold stage and whole sign-off run on the new flow (its hold at the input ports, port skew, slew and IR drop are judged only at global route or on scratch databases); the top's late kit ECO; the hand-off views of the top.
 
 ## Building
 
@@ -56,7 +56,7 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 | `make ci` | the test command: model tests, the banned-cell check's test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--early` at both levels, the flow through global placement of `enc_port` and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
-| `make back_end-enc_port` | partition clock tree, routing, repair round, hold ECO stage, fill, GDS and per-corner views |
+| `make back_end-enc_port` | partition clock tree, routing, repair round, hold stage, last repair stage, fill, GDS and per-corner views |
 | `make back_end-belchen_enc` | the top's clock tree, global and detailed route, fill and GDS (its routed repair stage, `make repair-belchen_enc`, is out of the chain) |
 | `make views-belchen_enc`, `make handoff` | the top's abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC; both levels of the frozen and the ECO version gathered under `build/handoff` |
 | `make banned-check`, `make banned-check-test` | no banned late-kit cell in either ECO database, and the check seen to fail on small blocks that hold one |
