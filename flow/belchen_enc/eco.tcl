@@ -1,5 +1,6 @@
 source flow/belchen_enc/session.tcl
 source flow/belchen_enc/repair_round.tcl
+source flow/belchen_enc/retap.tcl
 
 # LATE KIT
 # Derived by scripts/derive_late_kit.py. LATE_KIT names another folder, and
@@ -127,11 +128,13 @@ proc replace_banned_cells {} {
 }
 
 # Banned cells are swapped inside the repair round, after its snapshot, so that
-# it legalises them and routes their nets again like any resized cell.
-rename repair_clock_slew repair_clock_slew_frozen
-proc repair_clock_slew {target} {
+# it legalises them and routes their nets again like any resized cell. The
+# round's first repair is its sink clock slew step (top_sink_clock_slew in
+# repair_round.tcl), so the swap runs just ahead of it.
+rename top_sink_clock_slew top_sink_clock_slew_frozen
+proc top_sink_clock_slew {target} {
     replace_banned_cells
-    return [repair_clock_slew_frozen $target]
+    return [top_sink_clock_slew_frozen $target]
 }
 
 # The GDS is a step of its own (ECO_STEP=gds), since it waits for the
@@ -171,8 +174,10 @@ if {$step eq "eco"} {
     puts "late kit: $banned_before banned instances in the frozen database"
 
     # PARASITICS
+    # The round routes every signal net again from these guides, so they are
+    # made as in the route stage, resistance-aware (route.tcl, repair.tcl).
     if {![grt::have_routes]} {
-        global_route -congestion_iterations 30 -allow_congestion
+        global_route -congestion_iterations 30 -allow_congestion {*}$::top_guide_options
     }
     if {![file exists $build_dir/6_final_late.spef]} {
         fail "$build_dir/6_final_late.spef not found (ECO_STEP=extract)"
@@ -194,7 +199,12 @@ if {$step eq "eco"} {
     # banned cells are swapped before its clock slew step, and only the
     # nets whose pins changed are routed again. Hold is repaired under the
     # late capacitance, and test_mode is freed for the electrical repair.
-    top_repair_routed 7_eco 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode}
+    # The ring outputs' hold is repaired against ring_clk's mean less 65 ps,
+    # and the strip taps are balanced on the late extraction, both as in the
+    # routed repair stage (repair.tcl); the SDC is read again after the round.
+    set_output_delay {*}[at_mean_arrival ring_clk] -min -65 [get_ports {ring_out_valid ring_out_data[*]}]
+    top_repair_routed 7_eco 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode} \
+        [list retap_strip_taps 40.0 $report_dir/7_eco_taps.txt]
     check_placed
 
     set banned_after [llength [banned_instances]]
@@ -243,6 +253,7 @@ if {$step eq "eco"} {
     }
     read_built_sdc
     report_stage 7_eco
+    retap_strip_taps 40.0 $report_dir/7_eco_taps_after.txt 0
     report_cells $report_dir/7_eco_cells.txt
     puts [format "SLVT %.1f%% of cells" [slvt_share]]
     exit
