@@ -56,7 +56,7 @@ The round made timing worse, not better:
      - 66,054
      - 67,762
 
-We traced three causes.
+Three causes were traced.
 
 - Clock slew repair at 55 ps acts on every pin of the tree at SS. It upsized ``clock_root``, ``clock_half0``, ``clock_half0_repeater2`` and the taps 2, 3, 4, 6 and 7 from BUFx16f to BUFx24, and detailed placement moved three of them, so their nets were routed again. The west half of the tree came 25 to 35 ps later at SS and the east half 7 to 15 ps, which undid the strip taps' balance. Sign-off's rule is 60 ps at TT on register clock pins, which T4 met at 43.2 ps, so the trunk needed no change.
 - ``clock_tap0_south`` came 88 ps later at SS (696.0 to 735.6 ps against a mean of 691.6 ps), about 25 ps from its delay stage and the rest from the trunk and from its feed net, which was routed again on M4 and M5. ``u_out_slice0`` then missed hold by 45.7 ps at FF from ``out_ready[0]``.

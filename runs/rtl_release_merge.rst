@@ -14,7 +14,7 @@ A cut-down synthesis of one slice with its reset synchroniser repeats the merge 
 A miter of the RTL cone against the netlist cone, with equal names equal at the start, fails in two cycles from the start state ``port_reset_n = 0``, ``release_count[0] = 1``: ``release_count[1]`` differs in the first cycle and ``ready_q`` in the second.
 With ``release_count[0] == port_reset_n`` assumed at the start, k-induction proves the five registers equal.
 
-We ruled out the partition's combinational ``in_ready`` (both sides see the same macro outputs) and the scan stitching (``ready_q`` has no scan fan-in in func).
+The analysis ruled out the partition's combinational ``in_ready`` (both sides see the same macro outputs) and the scan stitching (``ready_q`` has no scan fan-in in func).
 
 Fix
 ===

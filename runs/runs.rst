@@ -525,3 +525,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations; DRC, LVS and routing pass
      - 67,762
      - 10,126.4
+   * - T6 (belchen_enc_route8.rst)
+     - a7443b0
+     - belchen_enc (T4's route; the round's next form: sink clock slew only, resistance-aware incremental guides, ring output hold margin)
+     - routed repair, finish, views; sign-off SIGNOFF FAIL with slack and electrical open (clocks passes)
+     - -38.0 (sign-off)
+     - -158
+     - -12.5 (sign-off, shift FF; func FF -9.9)
+     - 
+     - 0 router violations; DRC, LVS and pass
+     - 67,710
+     - 10,120.6

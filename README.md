@@ -6,16 +6,17 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ![Routed belchen_enc top](runs/belchen_enc_routed.png)
 
-*The routed top (run T5): the eight `enc_port` partitions in one row, the north strip with the ring node, writer and counters above them, the south strip with the port slices below, the west column at the left. Drawn from the final DEF by `make picture-routed-belchen_enc`.*
+*The routed top (run T6): the eight `enc_port` partitions in one row, the north strip with the ring node, writer and counters above them, the south strip with the port slices below, the west column at the left. Drawn from the final DEF by `make picture-routed-belchen_enc`.*
 
 ## Status
 
 The partition `enc_port` is **signed off** on the flow of this checkout: run R9b gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, `runs/enc_port_route5.rst`), and the scan shift check passes on it.
 R9 rebuilt the partition from its floorplan with `test_mode` freed for every electrical repair (R8's only failure, six pins at 373.6 ps of slew); its sign-off then missed hold by 3.2 ps at FF on one broadcast port into a template SRAM, which the hold stage's full reroute had taken back, and a last repair stage on the routed database (`5_4_fix`, 43 hold buffers, clock wires kept) closed it.
 The top level is not signed off.
-Its latest full run is T5 (`runs/belchen_enc_route7.rst`): T4's detailed route, then the routed repair stage, the finish and `signoff run signoff/belchen_enc.toml`, with SIGNOFF FAIL: 26 checks pass, `record` fails on the figures recorded from T1, and slack, clocks and electrical are open.
-Every layout, function and structure check passes on it (equivalence, RTL comparison, gate-level simulation, DRC, LVS, grid, IR drop 1.52% and 1.53% against 2%, power 398.7 mW, crossings, routing), as do the own scan shift check, the targets and the shift-mode proof. Open are slack (setup -81.0 ps at SS, hold -44.9 ps at FF), port skew of `clk` (50.8 ps at SS and 59.3 ps at FF against 47.05 ps), slew on 34 pins (worst 731.3 ps) and flat timing.
-The routed repair round made T4's timing worse (setup -42.9 to -83.4 ps, hold -18.7 to -45.7 ps in the flow's own timing), for three causes found in T5: its clock slew repair resized the trunk buffers, which moved the west half of the tree 25 to 35 ps, its strip tap balance then overshot on `clock_tap0_south`, and a buffer it added drives a 210 um net that the incremental global route put on M3. The flow now keeps the trunk in that round, repairs clock slew only at the sinks, gives the round's incremental global routes the resistance-aware mode, which every `global_route` call resets, and repairs the ring outputs' shift hold with 65 ps of margin; that round has not run (T5 record).
+Its latest full run is T6 (`runs/belchen_enc_route8.rst`): the routed repair stage in its next form on T4's detailed route, then the finish and `signoff run signoff/belchen_enc.toml --record`, with SIGNOFF FAIL: slack and electrical open; clocks now passes every item, and failed only because its pending row had nothing left to cover (the row is removed).
+Every layout, function and structure check passes on it (equivalence, RTL comparison, gate-level simulation, DRC, LVS, grid, IR drop, power, crossings), the port skew of `clk` and `ring_clk` passes at every corner, and so do the own scan shift check, the targets and the shift-mode proof. Open are slack (setup -38.0 ps at SS on 8 endpoints, hold -9.9 ps at FF in func and -12.5 ps in shift on 2 endpoints), slew on 1 pin (348.2 ps against 320 ps) and flat timing (setup -43.7 ps, hold -7.5 ps).
+The round's next form (clock slew repaired only at the sinks, resistance-aware incremental guides, the ring outputs' hold with 65 ps of margin) took T5's figures from setup -81.0 ps and hold -47.5 ps to these, with 289 hold buffers against T5's 1,415. What is left is one setup class (`u_port1`'s `cfg_free` into the writer's `all_free` AND) and one hold class (`out_ready[0]` into `u_out_slice0`), which the round's estimates read as met: every signal net is routed again, and the nets it changes are timed on placement parasitics.
+A last repair stage on T6's extracted database, tried to its global route outside the flow, changes 76 cells and reads setup +10.0 ps and hold +8.0 ps on its estimates; it is not in the flow and has not been routed.
 T4's shift-mode class (the ring node's bus into the writer, -448.9 ps) is closed by a hold false path whose proof runs in `make shift-d-proof` (review row C17).
 Since T1 each cause of its failures has a fix in the flow or the RTL: the top's scan segment after the last partition, the input slice's release register kept, a sized power grid with a bump array, a new clock tree, and the partition's new outline.
 A round that opens only the changed nets routes clean, since the cause of its DRT-1231 stops was found (wires split inside their own pins), but it rewired most of the partition in as long as a full route, so it stays outside the flow.
@@ -24,31 +25,31 @@ The late kit ECO of the partition is signed off on R9b: `signoff run signoff/enc
 **RTL freeze** is declared at commit `d357d34`. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`: the one change since then keeps the input slice's release register (`runs/rtl_release_merge.rst`).
 The partition's outline is derived from its synthesised standard-cell area at freeze, 3,505.7 um2, times 1.45 for scan, tree and repair (1.48 measured in R7), plus 8,730.1 um2 of SRAMs, at 48%: a core of 142.5 x 202.0 um.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T5 with that of `9a582b1` (sign-off, own checks and views with the scripts of the commit that adds its record), T4 with that of `16e8947`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`, E5 with that of `785bdfd`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T6 with that of `a7443b0` (sign-off, own checks and views with the scripts of the commit that adds its record), T5 with that of `9a582b1` (the same), T4 with that of `16e8947`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`, E5 with that of `785bdfd`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top (sign-off): T5 setup -81.0 ps at SS, hold -44.9 ps at FF in func and -47.5 ps in shift; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | R8, R9b, T1, T4, T5 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top (sign-off): T6 setup -38.0 ps at SS, hold -9.9 ps at FF in func and -12.5 ps in shift; T5 -81.0 ps, -44.9 ps and -47.5 ps; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | R8, R9b, T1, T4, T5, T6 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | R7 (bench) |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R7 (bench), `make depths` at d357d34 |
 | partition about 26,000 cells | 24,323 synthesised, 31,828 routed (R9b; R7: 35,408) | R9b |
-| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,762 routed after the routed repair stage (T5) | T4, T5 |
-| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,762 (`make targets` on R9b and T5) | R9b, T5 |
+| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,710 routed after the routed repair stage (T6; T5 67,762) | T4, T6 |
+| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,710 (`make targets` on R9b and T6) | R9b, T6 |
 | partition utilisation 48% | 47.4% routed (cells 4,916.3 and macros 8,730.1 um2 over a core of 28,780.5 um2, from R9b's sign-off figures; R8 47.4% by `make targets`); R7 51.6% (missed) | R7, R8, R9b |
 | channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
 | outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (R7, R8); top routed on M2-M7 with M8 and M9 for power (T1) | R7, R8, T1 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top 1.52% on VDD and 1.53% on VSS (T5 sign-off; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | R9b, T5, T1 |
-| power | partition 44.13 mW (R9b); top 398.7 mW at SS, with each partition at its own 44.13 mW (T5) | R9b, T5 |
-| DRC and LVS | partition: both pass (R9b); top: both pass, and routing (T5) | R9b, T5 |
-| clock slew 60 ps at TT | partition 50.6 ps (R9b); top 43.6 ps (T5 sign-off) | R9b, T5 |
-| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top (T5 sign-off): clk 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF (missed), ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | R9b, T4, T5, T1 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top passes (T6 sign-off); 1.52% on VDD and 1.53% on VSS (T5 sign-off; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | R9b, T6, T5, T1 |
+| power | partition 44.13 mW (R9b); top passes (T6 sign-off); 398.7 mW at SS, with each partition at its own 44.13 mW (T5) | R9b, T6, T5 |
+| DRC and LVS | partition: both pass (R9b); top: both pass (T6; T5 with routing too) | R9b, T6, T5 |
+| clock slew 60 ps at TT | partition 50.6 ps (R9b); top passes (T6 sign-off); 43.6 ps (T5 sign-off) | R9b, T6, T5 |
+| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top: clk and ring_clk pass at SS, TT and FF (T6 sign-off); T5 missed with clk at 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF, ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | R9b, T6, T5, T4, T1 |
 | testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, CI at this checkout |
 | ECO on the late kit | partition: SIGNOFF PASS on R9b (setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added, no banned cell); top not run | E5 |
 
-Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, finish, GDS and views (T5), with every layout, function and structure check of its sign-off passing; the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
-Open (each with its figure in `signoff/pending`): the top's timing after its routed repair round (slack, port skew and slew, T5), for which the round's next form is made and not run; flat timing; the renewed record of figures; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
+Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, finish, GDS and views (T6), with every layout, function, structure and clock check of its sign-off passing; the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
+Open (each with its figure in `signoff/pending`): the top's slack (one setup class of 8 endpoints and one hold class of 2) and one pin's slew after its routed repair round (T6), for which a last repair stage on the routed database is tried to its global route and not in the flow; flat timing; the renewed record of figures; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
 
 ## Building
 
