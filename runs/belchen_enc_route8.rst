@@ -99,7 +99,7 @@ Neither trial was routed. With the round's full reroute each try costs about 3.5
 Sign-off
 ========
 
-``signoff run signoff/belchen_enc.toml --record`` on T6's final database (the checks below from its log; the run's last checks, among them routing and record, had not ended when this record was written):
+``signoff run signoff/belchen_enc.toml --record`` on T6's final database (1 h 37 min):
 
 .. code-block:: text
 
@@ -111,9 +111,14 @@ Sign-off
          fail hold/shift/FF: -0.012475 ns, out_ready[0] to u_out_slice0.head_valid$_SDFFE_PN0P_/D; 2 of 34014 endpoints miss
    FAIL  clocks       13 of 14 items passed
          fail pending/*: nothing fails under the pending row belchen_enc:clocks: remove the row
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row belchen_enc:record: remove the row
+         note: 18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL belchen_enc (not signed off): 26 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-Passed: lock, size, design, structure, bench, coverage, mutants, equiv, rtl, gatesim, grid, crossings, placement, parasitics, corners, lvs, macros, drc, exceptions, constrained, sdc, power and ir.
-Every clock item passes, the port skew of ``clk`` at SS, TT and FF among them (T5: 50.8, 53.7 and 59.3 ps against 47.05 ps), so the pending row ``belchen_enc:clocks`` is removed.
+Passed: lock, size, design, structure, bench, coverage, mutants, equiv, rtl, gatesim, grid, crossings, placement, parasitics, corners, lvs, macros, drc, exceptions, constrained, sdc, power (398.7 mW at SS), ir (1.515% on VDD and 1.529% on VSS, both at ``u_port4``), routing (0 opens, shorts or rule violations), levels and goals.
+Every clock item passes: the port skew of ``clk`` is 42.2 ps at SS, 29.4 ps at TT and 28.9 ps at FF against 47.05 ps (T5: 50.8, 53.7 and 59.3 ps), ``ring_clk``'s 50.0 ps at SS against 250 ps, and clock slew 43.9 ps at TT against 60 ps, so the pending row ``belchen_enc:clocks`` is removed.
+The run wrote T6's figures to ``runs/signoff.csv`` (``--record``), so ``belchen_enc:record`` is removed too.
 The ring outputs' shift hold passes (T5: -16.1 ps on 15 outputs).
 
 Own checks

@@ -2,21 +2,21 @@ name,figure,value
 belchen_enc,bench_delay_depth,11
 belchen_enc,bench_latency_cycles,14
 belchen_enc,bench_line_rate_gbps,270.51
-belchen_enc,cell_area_um2,9506.55
-belchen_enc,core_area_um2,285499
-belchen_enc,die_area_um2,288557
-belchen_enc,excepted_endpoints,4932
-belchen_enc,exceptions,15
-belchen_enc,hold_slack_ns,-0.346957
+belchen_enc,cell_area_um2,10120.6
+belchen_enc,core_area_um2,303187
+belchen_enc,die_area_um2,306402
+belchen_enc,excepted_endpoints,5206
+belchen_enc,exceptions,16
+belchen_enc,hold_slack_ns,-0.012475
 belchen_enc,latency_over_depth,3
 belchen_enc,max_delays_ns,9.352
 belchen_enc,multicycles,5
 belchen_enc,period_ns,0.941
-belchen_enc,power_mw,400.359
-belchen_enc,setup_slack_ns,-0.172496
-belchen_enc,synth_cells,38864
-belchen_enc,timed_endpoints,73355
-belchen_enc,wire_length_um,1.10954e+06
+belchen_enc,power_mw,398.661
+belchen_enc,setup_slack_ns,-0.037991
+belchen_enc,synth_cells,38820
+belchen_enc,timed_endpoints,73387
+belchen_enc,wire_length_um,1.16138e+06
 enc_port,bench_delay_depth,11
 enc_port,bench_latency_cycles,14
 enc_port,bench_line_rate_gbps,270.51

@@ -13,7 +13,7 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 The partition `enc_port` is **signed off** on the flow of this checkout: run R9b gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, `runs/enc_port_route5.rst`), and the scan shift check passes on it.
 R9 rebuilt the partition from its floorplan with `test_mode` freed for every electrical repair (R8's only failure, six pins at 373.6 ps of slew); its sign-off then missed hold by 3.2 ps at FF on one broadcast port into a template SRAM, which the hold stage's full reroute had taken back, and a last repair stage on the routed database (`5_4_fix`, 43 hold buffers, clock wires kept) closed it.
 The top level is not signed off.
-Its latest full run is T6 (`runs/belchen_enc_route8.rst`): the routed repair stage in its next form on T4's detailed route, then the finish and `signoff run signoff/belchen_enc.toml --record`, with SIGNOFF FAIL: slack and electrical open; clocks now passes every item, and failed only because its pending row had nothing left to cover (the row is removed).
+Its latest full run is T6 (`runs/belchen_enc_route8.rst`): the routed repair stage in its next form on T4's detailed route, then the finish and `signoff run signoff/belchen_enc.toml --record`, with SIGNOFF FAIL: slack and electrical open; clocks and record pass every item and failed only because their pending rows had nothing left to cover (both rows are removed). The figures in `runs/signoff.csv` are now T6's.
 Every layout, function and structure check passes on it (equivalence, RTL comparison, gate-level simulation, DRC, LVS, grid, IR drop, power, crossings), the port skew of `clk` and `ring_clk` passes at every corner, and so do the own scan shift check, the targets and the shift-mode proof. Open are slack (setup -38.0 ps at SS on 8 endpoints, hold -9.9 ps at FF in func and -12.5 ps in shift on 2 endpoints), slew on 1 pin (348.2 ps against 320 ps) and flat timing (setup -43.7 ps, hold -7.5 ps).
 The round's next form (clock slew repaired only at the sinks, resistance-aware incremental guides, the ring outputs' hold with 65 ps of margin) took T5's figures from setup -81.0 ps and hold -47.5 ps to these, with 289 hold buffers against T5's 1,415. What is left is one setup class (`u_port1`'s `cfg_free` into the writer's `all_free` AND) and one hold class (`out_ready[0]` into `u_out_slice0`), which the round's estimates read as met: every signal net is routed again, and the nets it changes are timed on placement parasitics.
 A last repair stage on T6's extracted database, tried to its global route outside the flow, changes 76 cells and reads setup +10.0 ps and hold +8.0 ps on its estimates; it is not in the flow and has not been routed.
@@ -40,16 +40,16 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
 | outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (R7, R8); top routed on M2-M7 with M8 and M9 for power (T1) | R7, R8, T1 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top passes (T6 sign-off); 1.52% on VDD and 1.53% on VSS (T5 sign-off; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | R9b, T6, T5, T1 |
-| power | partition 44.13 mW (R9b); top passes (T6 sign-off); 398.7 mW at SS, with each partition at its own 44.13 mW (T5) | R9b, T6, T5 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top 1.52% on VDD and 1.53% on VSS (T6 sign-off; T5 the same; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | R9b, T6, T5, T1 |
+| power | partition 44.13 mW (R9b); top 398.7 mW at SS, with each partition at its own 44.13 mW (T6 sign-off; T5 the same) | R9b, T6, T5 |
 | DRC and LVS | partition: both pass (R9b); top: both pass (T6; T5 with routing too) | R9b, T6, T5 |
-| clock slew 60 ps at TT | partition 50.6 ps (R9b); top passes (T6 sign-off); 43.6 ps (T5 sign-off) | R9b, T6, T5 |
-| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top: clk and ring_clk pass at SS, TT and FF (T6 sign-off); T5 missed with clk at 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF, ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | R9b, T6, T5, T4, T1 |
+| clock slew 60 ps at TT | partition 50.6 ps (R9b); top 43.9 ps (T6 sign-off; T5 43.6 ps) | R9b, T6, T5 |
+| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top (T6 sign-off): clk 42.2 ps at SS, 29.4 ps at TT and 28.9 ps at FF, ring_clk 50.0 ps at SS against 250 ps; T5 missed with clk at 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF, ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | R9b, T6, T5, T4, T1 |
 | testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, CI at this checkout |
 | ECO on the late kit | partition: SIGNOFF PASS on R9b (setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added, no banned cell); top not run | E5 |
 
 Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, finish, GDS and views (T6), with every layout, function, structure and clock check of its sign-off passing; the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
-Open (each with its figure in `signoff/pending`): the top's slack (one setup class of 8 endpoints and one hold class of 2) and one pin's slew after its routed repair round (T6), for which a last repair stage on the routed database is tried to its global route and not in the flow; flat timing; the renewed record of figures; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
+Open (each with its figure in `signoff/pending`): the top's slack (one setup class of 8 endpoints and one hold class of 2) and one pin's slew after its routed repair round (T6), for which a last repair stage on the routed database is tried to its global route and not in the flow; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
 
 ## Building
 
