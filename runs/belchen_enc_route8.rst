@@ -134,6 +134,15 @@ Own checks
 Flat timing finds the sign-off's two classes (``u_port1``'s ``cfg_free_q`` into ``load_history[0]``, ``out_ready[0]`` into ``head_valid``).
 ``make views-belchen_enc`` and ``make handoff-frozen`` ran again on T6's final database.
 
+Top ECO trial
+=============
+
+``flow/belchen_enc/eco.tcl`` now swaps the banned cells inside the round just ahead of ``top_sink_clock_slew``; its hook had renamed ``repair_clock_slew``, which the round no longer calls, so no cell would have been swapped.
+It also makes its guides resistance-aware, repairs the ring outputs' hold against ``ring_clk``'s mean less 65 ps and balances the strip taps on the late extraction, as the routed repair stage does.
+A trial on a copy of T5's final database (``ECO_STEP=extract`` and then the ECO step with its detailed route left out, 4 threads, outside the build) read the late kit at setup -119.6 ps and hold -52.1 ps before the round (T5's own classes under 12% more capacitance), found no banned instance (``late kit: 0 banned instances swapped``), gave four strip taps a delay stage, and left setup at -49.5 ps on ``u_cfg_writer.load_history[0]`` after its setup repair.
+Its closing incremental global route was still in maze routing after three hours on one core (``GRT-0273`` for 17 clock nets), and it was stopped, so the cause is not known; T6's own round took minutes for the same call.
+The ECO round has not run on a signed-off database.
+
 Next
 ====
 
