@@ -3,7 +3,7 @@
 # when the content of that database or of its scripts changes. The rules
 # for placement and the helpers they share (top_stage, TOP_LIB) stand in
 # flow/pnr.mk.
-.PHONY: cts-belchen_enc grt-belchen_enc route-belchen_enc repair-belchen_enc final-belchen_enc gds-belchen_enc back_end-belchen_enc
+.PHONY: cts-belchen_enc grt-belchen_enc route-belchen_enc repair-belchen_enc fix-belchen_enc final-belchen_enc gds-belchen_enc back_end-belchen_enc
 
 build/belchen_enc/4_cts.stamp: build/belchen_enc/3_place.odb FORCE
 	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/clock.tcl $(TOP_LIB) $(PNR_TOOLS)
@@ -29,12 +29,21 @@ build/belchen_enc/5_2_repair.stamp: build/belchen_enc/5_route.odb FORCE
 build/belchen_enc/5_2_repair.odb: build/belchen_enc/5_2_repair.stamp
 	$(call top_stage,,flow/belchen_enc/repair.tcl,build/belchen_enc/5_2_repair.log)
 
-# The finish starts from the routed repair stage, which repairs slew,
-# setup and hold on the extracted route and routes the nets it changes
-# alone (flow/belchen_enc/repair_round.tcl). In run T1 an earlier form of
-# that stage rerouted the whole die after the router stopped at DRT-1231,
-# and the stage was out of the chain until it had a hold step.
-build/belchen_enc/6_final.stamp: build/belchen_enc/5_2_repair.odb FORCE
+# The last repair stage runs the round once more on the routed repair
+# stage's own extraction, with buffers at the partitions' cfg_free pins
+# and no strip tap step (flow/belchen_enc/fix.tcl, run T7).
+build/belchen_enc/5_3_fix.stamp: build/belchen_enc/5_2_repair.odb FORCE
+	@$(STAMP) $@ $< build/belchen_enc/5_2_repair.spef flow/belchen_enc/fix.tcl flow/belchen_enc/repair_round.tcl flow/belchen_enc/retap.tcl flow/lib/hold_eco.tcl $(TOP_LIB) $(PNR_TOOLS)
+
+build/belchen_enc/5_3_fix.odb: build/belchen_enc/5_3_fix.stamp
+	$(call top_stage,,flow/belchen_enc/fix.tcl,build/belchen_enc/5_3_fix.log)
+
+# The finish starts from the last repair stage. Both repair stages repair
+# slew, setup and hold on the extracted route and route every signal net
+# again with the clock wires kept (flow/belchen_enc/repair_round.tcl); in
+# run T1 an earlier form rerouted the whole die after the router stopped
+# at DRT-1231, and the stage was out of the chain until it had a hold step.
+build/belchen_enc/6_final.stamp: build/belchen_enc/5_3_fix.odb FORCE
 	@$(STAMP) $@ $< flow/belchen_enc/finish.tcl $(TOP_LIB) $(PNR_TOOLS)
 
 build/belchen_enc/6_final.odb: build/belchen_enc/6_final.stamp
@@ -48,6 +57,7 @@ cts-belchen_enc: build/belchen_enc/4_cts.odb
 grt-belchen_enc: build/belchen_enc/5_1_grt.odb
 route-belchen_enc: build/belchen_enc/5_route.odb
 repair-belchen_enc: build/belchen_enc/5_2_repair.odb
+fix-belchen_enc: build/belchen_enc/5_3_fix.odb
 final-belchen_enc: build/belchen_enc/6_final.odb
 gds-belchen_enc: build/belchen_enc/6_final.gds
 back_end-belchen_enc: gds-belchen_enc

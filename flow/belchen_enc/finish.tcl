@@ -5,8 +5,8 @@ source flow/belchen_enc/session.tcl
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "final"}]
 
 if {$step eq "final"} {
-    # The routed repair stage's database (5_2_repair).
-    open_top_stage 5_2_repair.odb
+    # The last repair stage's database (5_3_fix).
+    open_top_stage 5_3_fix.odb
 
     # FILL
     # Plain fillers close every row. Decap cells are left out, since placed
