@@ -56,6 +56,40 @@ Pins on the north and south edges alternate between M3 and M5 so that bit order 
 
 The placed coordinates of every pin are written by the floorplan stage to ``build/enc_port/reports/pin_order.txt``.
 
+Port budgets
+============
+
+The top's constraints (``constraints/belchen_enc.func.sdc`` and ``constraints/belchen_enc.shift.sdc``) give the chip this share of each port path.
+Every budget counts from the arrival of the top's register nearest the mean clock arrival of its clock (``at_mean_arrival`` of the sign-off command's SDC helpers), so the chip's own register at the other end is taken to be clocked at that mean.
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loads 10 fF; the hold budget of every port is 0 ps outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode and clock
+     - outside the top (setup)
+   * - packet buffer: ``in_valid``, ``in_data``, ``in_start``, ``in_end``, ``in_empty``, ``in_len``, ``in_tunnel``, ``in_optset`` in, ``in_ready`` out
+     - func, ``clk`` (941 ps)
+     - 425 ps
+   * - MAC: ``out_ready`` in, ``out_valid``, ``out_data``, ``out_start``, ``out_end``, ``out_empty``, ``out_len``, ``out_tunnel``, ``out_optset`` out
+     - func, ``clk``
+     - 375 ps
+   * - register ring: ``ring_in_valid``, ``ring_in_data`` in, ``ring_out_valid``, ``ring_out_data`` out
+     - func, ``ring_clk`` (5,000 ps)
+     - 2,500 ps
+   * - ``rst_n``; ``ring_rst_n``
+     - func, ``clk``; ``ring_clk``
+     - 470 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``; ``scan_in[8]``, ``scan_out[8]``
+     - func, ``clk``; ``ring_clk`` (hold only on ``scan_out``, which nobody samples in func)
+     - 470 ps; 2,500 ps
+   * - every data port
+     - shift, the one scan clock on both clock pins (10,000 ps)
+     - 2,500 ps
+
+``scan_en`` and ``test_mode`` are constants in each mode (0 in func, 1 in shift) and carry no timed path.
+
 Clocks and resets
 =================
 
