@@ -533,6 +533,17 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - -158
      - -12.5 (sign-off, shift FF; func FF -9.9)
      - 
-     - 0 router violations; DRC, LVS and pass
+     - 0 router violations; DRC, LVS and routing pass
      - 67,710
      - 10,120.6
+   * - T7 (belchen_enc_route9.rst)
+     - a1f5104
+     - belchen_enc (T6's routed repair stage; last repair stage with cfg_free buffers, no strip tap step)
+     - last repair stage, finish, views; signoff run --only slack,electrical,clocks: slack and electrical open, clocks pass; whole sign-off not run
+     - -3.7 (--only)
+     - -3.7
+     - +2.0 (--only, shift FF; func FF +4.4)
+     - 
+     - 0 router violations (DRC, LVS not run)
+     - 67,785
+     - 10,130.4

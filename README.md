@@ -6,36 +6,35 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ![Routed belchen_enc top](runs/belchen_enc_routed.png)
 
-*The routed top (run T6): the eight `enc_port` partitions in one row, the north strip with the ring node, writer and counters above them, the south strip with the port slices below, the west column at the left. Drawn from the final DEF by `make picture-routed-belchen_enc`.*
+*The routed top (run T7): the eight `enc_port` partitions in one row, the north strip with the ring node, writer and counters above them, the south strip with the port slices below, the west column at the left. Drawn from the final DEF by `make picture-routed-belchen_enc`.*
 
 ## Status
 
 The partition `enc_port` is **signed off** on the flow of this checkout: run R9b gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, `runs/enc_port_route5.rst`), and the scan shift check passes on it.
 R9 rebuilt the partition from its floorplan with `test_mode` freed for every electrical repair (R8's only failure, six pins at 373.6 ps of slew); its sign-off then missed hold by 3.2 ps at FF on one broadcast port into a template SRAM, which the hold stage's full reroute had taken back, and a last repair stage on the routed database (`5_4_fix`, 43 hold buffers, clock wires kept) closed it.
 The top level is not signed off.
-Its latest full run is T6 (`runs/belchen_enc_route8.rst`): the routed repair stage in its next form on T4's detailed route, then the finish and `signoff run signoff/belchen_enc.toml --record`, with SIGNOFF FAIL: slack and electrical open; clocks and record pass every item and failed only because their pending rows had nothing left to cover (both rows are removed). The figures in `runs/signoff.csv` are now T6's.
-Every layout, function and structure check passes on it (equivalence, RTL comparison, gate-level simulation, DRC, LVS, grid, IR drop, power, crossings), the port skew of `clk` and `ring_clk` passes at every corner, and so do the own scan shift check, the targets and the shift-mode proof. Open are slack (setup -38.0 ps at SS on 8 endpoints, hold -9.9 ps at FF in func and -12.5 ps in shift on 2 endpoints), slew on 1 pin (348.2 ps against 320 ps) and flat timing (setup -43.7 ps, hold -7.5 ps).
-The round's next form (clock slew repaired only at the sinks, resistance-aware incremental guides, the ring outputs' hold with 65 ps of margin) took T5's figures from setup -81.0 ps and hold -47.5 ps to these, with 289 hold buffers against T5's 1,415. What is left is one setup class (`u_port1`'s `cfg_free` into the writer's `all_free` AND) and one hold class (`out_ready[0]` into `u_out_slice0`), which the round's estimates read as met: every signal net is routed again, and the nets it changes are timed on placement parasitics.
-A last repair stage on T6's extracted database, tried to its global route outside the flow, changes 76 cells and reads setup +10.0 ps and hold +8.0 ps on its estimates; it is not in the flow and has not been routed.
+Its latest run is T7 (`runs/belchen_enc_route9.rst`): a last repair stage on T6's routed repair stage (`5_3_fix`, `flow/belchen_enc/fix.tcl`: the same round on T6's own extraction, with a buffer at each partition's `cfg_free` pin and no strip tap step; 84 cells changed), then the finish. `signoff run --only slack,electrical,clocks` on its database gives setup -3.7 ps at SS on 1 endpoint (inside `u_counters3`), hold passing in both modes at every corner, and 2 pins at 326.6 and 326.4 ps of slew against 320 ps; T6's two classes (`cfg_free` into the writer, -38.0 ps, and `out_ready[0]` into `u_out_slice0`, -12.5 ps) are gone. What is left is what the round's reroute of every signal net moves on paths that the stage did not change (at least 13.7 ps on that endpoint). The whole sign-off run of T7 has not run; the last whole run is T6's, whose figures are in `runs/signoff.csv`.
+A probe of T7's database found a class that neither the sign-off nor the flow sees: 1,662 partition input pins over the 320 ps slew limit, up to 2,495.9 ps on the writer's broadcast bus (`cfg_wr_data`, timed over three cycles), because the partition's timing view gives its input pins no `max_transition` (T7 record).
+T6 (`runs/belchen_enc_route8.rst`) gave SIGNOFF FAIL with slack and electrical open, and every layout, function and structure check passing (equivalence, RTL comparison, gate-level simulation, DRC, LVS, grid, IR drop, power, crossings), the port skew of `clk` and `ring_clk` passing at every corner. On T7 the own scan shift check, the targets and the shift-mode proof pass, and flat timing fails on the same setup endpoint alone (-3.7 ps; hold +0.5 ps in func and +5.6 ps in shift at FF).
 T4's shift-mode class (the ring node's bus into the writer, -448.9 ps) is closed by a hold false path whose proof runs in `make shift-d-proof` (review row C17).
 Since T1 each cause of its failures has a fix in the flow or the RTL: the top's scan segment after the last partition, the input slice's release register kept, a sized power grid with a bump array, a new clock tree, and the partition's new outline.
 A round that opens only the changed nets routes clean, since the cause of its DRT-1231 stops was found (wires split inside their own pins), but it rewired most of the partition in as long as a full route, so it stays outside the flow.
-The late kit ECO of the partition is signed off on R9b: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 30 checks (run E5, `runs/enc_port_eco4.rst`: setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added), and the banned-cell check passes on its database. The top's ECO has not run. Its round now takes the routed repair stage's form, banned cells swapped just ahead of the sink clock slew step (the hook had named a step that the round no longer calls); a trial on T5's final database reached the round's end with no banned instance to swap, and its incremental global route had not ended after three hours on one core, so it was stopped (T6 record).
+The late kit ECO of the partition is signed off on R9b: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 30 checks (run E5, `runs/enc_port_eco4.rst`: setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added), and the banned-cell check passes on its database. The top's ECO has not run. Its round now takes the routed repair stage's form, banned cells swapped just ahead of the sink clock slew step (the hook had named a step that the round no longer calls); a trial on T5's final database stopped in its closing incremental global route after three hours (T6 record), and the same trial on T6's final database reached the round's end in 4 min 30 s on one thread, with no banned instance to swap and setup -18.3 ps left on the `cfg_free` class under the late capacitance, the class that T7's buffer takes on (T7 record).
 
 **RTL freeze** is declared at commit `d357d34`. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`: the one change since then keeps the input slice's release register (`runs/rtl_release_merge.rst`).
 The partition's outline is derived from its synthesised standard-cell area at freeze, 3,505.7 um2, times 1.45 for scan, tree and repair (1.48 measured in R7), plus 8,730.1 um2 of SRAMs, at 48%: a core of 142.5 x 202.0 um.
 
-Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T6 with that of `a7443b0` (sign-off, own checks and views with the scripts of the commit that adds its record), T5 with that of `9a582b1` (the same), T4 with that of `16e8947`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`, E5 with that of `785bdfd`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
+Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T7 with that of `a1f5104` (timing, own checks and views with the scripts of the commit that adds its record), T6 with that of `a7443b0` (the same), T5 with that of `9a582b1` (the same), T4 with that of `16e8947`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`, E5 with that of `785bdfd`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top (sign-off): T6 setup -38.0 ps at SS, hold -9.9 ps at FF in func and -12.5 ps in shift; T5 -81.0 ps, -44.9 ps and -47.5 ps; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | R8, R9b, T1, T4, T5, T6 |
+| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top: T7 setup -3.7 ps at SS on 1 endpoint, hold passing in func and shift at every corner (`--only slack,electrical,clocks` on its last repair stage); T6 (sign-off) setup -38.0 ps at SS, hold -9.9 ps at FF in func and -12.5 ps in shift; T5 -81.0 ps, -44.9 ps and -47.5 ps; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | R8, R9b, T1, T4, T5, T6, T7 |
 | line rate at least 200 Gb/s per port | 270.51 Gb/s | R7 (bench) |
 | latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R7 (bench), `make depths` at d357d34 |
 | partition about 26,000 cells | 24,323 synthesised, 31,828 routed (R9b; R7: 35,408) | R9b |
-| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,710 routed after the routed repair stage (T6; T5 67,762) | T4, T6 |
-| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,710 (`make targets` on R9b and T6) | R9b, T6 |
+| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,785 routed after the last repair stage (T7; T6 67,710, T5 67,762) | T4, T6, T7 |
+| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,785 (`make targets` on R9b and T7) | R9b, T7 |
 | partition utilisation 48% | 47.4% routed (cells 4,916.3 and macros 8,730.1 um2 over a core of 28,780.5 um2, from R9b's sign-off figures; R8 47.4% by `make targets`); R7 51.6% (missed) | R7, R8, R9b |
 | channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
 | outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
@@ -48,8 +47,8 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, CI at this checkout |
 | ECO on the late kit | partition: SIGNOFF PASS on R9b (setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added, no banned cell); top not run | E5 |
 
-Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, finish, GDS and views (T6), with every layout, function, structure and clock check of its sign-off passing; the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
-Open (each with its figure in `signoff/pending`): the top's slack (one setup class of 8 endpoints and one hold class of 2) and one pin's slew after its routed repair round (T6), for which a last repair stage on the routed database is tried to its global route and not in the flow; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
+Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, last repair stage, finish, GDS and views (T7), with every layout, function, structure and clock check of its last whole sign-off run passing (T6); the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
+Open (each with its figure in `signoff/pending`, but the first): the slew at 1,662 partition input pins, which the partition's views do not limit and so no check judges (T7 record); the top's slack (one setup endpoint, -3.7 ps) and two pins' slew (326.6 ps against 320 ps) after its last repair stage (T7), and its whole sign-off run on T7; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
 
 ## Building
 
@@ -61,7 +60,7 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 | `make synth` | synthesis of both levels |
 | `make place-enc_port` | partition floorplan, placement and scan |
 | `make back_end-enc_port` | partition clock tree, routing, repair round, hold stage, last repair stage, fill, GDS and per-corner views |
-| `make back_end-belchen_enc` | the top's clock tree, global and detailed route, routed repair stage (`make repair-belchen_enc`), fill and GDS |
+| `make back_end-belchen_enc` | the top's clock tree, global and detailed route, routed repair stage (`make repair-belchen_enc`), last repair stage (`make fix-belchen_enc`), fill and GDS |
 | `make views-belchen_enc`, `make handoff` | the top's abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC; both levels of the frozen and the ECO version gathered under `build/handoff` |
 | `make banned-check`, `make banned-check-test` | no banned late-kit cell in either ECO database, and the check seen to fail on small blocks that hold one |
 | `make picture-routed-enc_port`, `make picture-routed-belchen_enc` | the routed pictures in `runs/`, drawn from each level's final DEF |
