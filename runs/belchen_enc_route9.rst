@@ -130,6 +130,26 @@ Neither the sign-off's electrical check nor the flow's electrical repair sees th
 Earlier runs of the top were not measured for it.
 The fix is in the partition's views: each input pin carries the limit of the cells behind it, so that the top's repair buffers the bus and the sign-off judges it; that changes the views, and with them every stage of the top from placement on.
 
+A trial of the next stage
+-------------------------
+
+A scratch run of ``fix.tcl`` on T7's own database and SPEF, with the design's slew limit of 320 ps set on every pin (the partition inputs too) ahead of the repairs and a setup margin of 25 ps, its detailed route left out (7 threads, outside the build):
+
+.. code-block:: text
+
+   stage 5_3_fix_initial setup WNS -3.7 ps TNS -3.7 ps hold WNS 1.8 ps
+   [INFO RSZ-0034] Found 547 slew violations.
+   [INFO RSZ-0038] Inserted 1701 buffers in 547 nets.
+       final | 0 | 24 | 23 | 0 | 7 | +0.0% | 25.459 | 0.0 | 0.0 | 0 | u_in_slice5.g_input_side.ready_q$_SDFF_PN0_/D
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   repair changed 1763 cells and 2432 nets; 69697 wires destroyed, 2936 clock nets keep theirs
+
+Legalisation placed every cell (largest move 24.5 um).
+The closing incremental global route had not ended after 23 minutes on one core, against minutes for T6's round with 3,367 changed nets, and the run was stopped there; it had printed nothing since the legalisation.
+That makes two such stops, both with a large change set on a database that had already been through a routed repair round (T5's final, 1,569 cells; T7's last repair stage, 1,763 cells).
+The same call ended in minutes with a large change set on a detailed route (T6's round from T4's route, 1,707 cells) and with small ones on repaired databases (T7's stage, 84 cells; the ECO trial on T6's final, 322 cells).
+The cause is not traced; a stage that buffers the broadcast bus needs either that cause or its guides made another way (a full global route of the signal nets, for one), or the bus buffered before routing.
+
 Next
 ====
 
