@@ -59,11 +59,12 @@ build/enc_port/6_final.odb build/enc_port/6_final.def build/enc_port/6_final.gds
 # Timing views, one session a corner, so that no view takes another
 # corner's delays. The SS session also writes the abstract and the netlist.
 build/enc_port/views.stamp: build/enc_port/6_final.odb FORCE
-	@$(STAMP) $@ $< flow/enc_port/views.tcl $(BACK_END_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< flow/enc_port/views.tcl $(VIEW_LIMITS) $(BACK_END_LIB) $(PNR_TOOLS)
 
 build/enc_port/views/enc_port.lef build/enc_port/views/enc_port_SS.lib build/enc_port/views/enc_port_TT.lib build/enc_port/views/enc_port_FF.lib &: build/enc_port/views.stamp
 	for corner in SS TT FF; do \
 	    $(call back_end_stage,CORNER=$$corner,flow/enc_port/views.tcl,build/enc_port/logs/views_$$corner.log); \
+	    $(call view_limits,$${corner},build/enc_port/views/enc_port_$$corner.lib); \
 	done
 
 cts-enc_port: build/enc_port/4_cts.odb

@@ -74,3 +74,11 @@ shift-d-test:
 	tests/shift_d/run.sh $(SHIFT_D_DIR)/test
 
 SIGNOFF_CHECKS += shift-d-proof
+
+# TIMING VIEW LIMITS
+# scripts/view_limits.py writes the kit's slew limit into a view's input
+# pins; these cases show it doing so and stopping on bad views
+# (tests/cases/view_limits_*).
+.PHONY: view-limits-test
+view-limits-test:
+	tests/view_limits/run.sh build/checks/view_limits/test

@@ -34,13 +34,14 @@ build/enc_port/7_eco.odb build/enc_port/7_eco.def build/enc_port/7_eco.v build/e
 
 # Timing views of the ECO database, one session a corner, for the top's ECO.
 build/enc_port/views_eco.stamp: build/enc_port/7_eco.odb FORCE
-	@$(STAMP) $@ $< $(LATE_KIT) flow/enc_port/eco.tcl $(BACK_END_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< $(LATE_KIT) flow/enc_port/eco.tcl $(VIEW_LIMITS) $(BACK_END_LIB) $(PNR_TOOLS)
 
 ECO_PARTITION_VIEWS := build/enc_port/views_eco/enc_port.lef $(foreach corner,SS TT FF,build/enc_port/views_eco/enc_port_$(corner).lib)
 
 $(ECO_PARTITION_VIEWS) &: build/enc_port/views_eco.stamp
 	for corner in SS TT FF; do \
 	    $(call back_end_stage,ECO_STEP=views CORNER=$$corner,flow/enc_port/eco.tcl,build/enc_port/logs/views_eco_$$corner.log); \
+	    $(call view_limits,$${corner},build/enc_port/views_eco/enc_port_$$corner.lib); \
 	done
 
 eco-enc_port: build/enc_port/7_eco.gds
@@ -69,13 +70,14 @@ signoff-eco-belchen_enc:
 
 # The top's ECO views, as its frozen ones, with the partition's ECO views.
 build/belchen_enc/views_eco.stamp: build/belchen_enc/7_eco.odb FORCE
-	@$(STAMP) $@ $< $(ECO_PARTITION_VIEWS) flow/belchen_enc/views.tcl $(TOP_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< $(ECO_PARTITION_VIEWS) flow/belchen_enc/views.tcl $(VIEW_LIMITS) $(TOP_LIB) $(PNR_TOOLS)
 
 TOP_ECO_VIEWS := build/belchen_enc/views_eco/belchen_enc.lef $(foreach corner,SS TT FF,build/belchen_enc/views_eco/belchen_enc_$(corner).lib)
 
 $(TOP_ECO_VIEWS) &: build/belchen_enc/views_eco.stamp
 	for corner in SS TT FF; do \
 	    $(call top_stage,VIEWS_STAGE=7_eco CORNER=$$corner,flow/belchen_enc/views.tcl,build/belchen_enc/views_eco_$$corner.log); \
+	    $(call view_limits,$${corner},build/belchen_enc/views_eco/belchen_enc_$$corner.lib); \
 	done
 
 .PHONY: views-eco-belchen_enc

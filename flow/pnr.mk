@@ -4,6 +4,12 @@ PNR_LIB := flow/lib/pnr.tcl flow/lib/kit.tcl flow/lib/dont_use.txt
 PYTHON_EXE ?= python3
 PNR_TOOLS = --text "$$(openroad -version)"
 
+# A timing view's input pins get the kit's slew limit at the view's corner
+# (scripts/view_limits.py), since write_timing_model writes none; the view
+# is removed when that fails.
+VIEW_LIMITS := scripts/view_limits.py
+view_limits = $(PYTHON_EXE) $(VIEW_LIMITS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(2) || { rm -f $(2); exit 1; }
+
 # A stage's log goes to its build folder, and its tail to the console when it fails.
 define openroad_stage
 	mkdir -p $(dir $(2))

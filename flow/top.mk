@@ -77,13 +77,14 @@ picture-routed-belchen_enc: runs/belchen_enc_routed.png
 # takes another corner's delays. The SS session also writes the abstract,
 # the netlist, the SPEF and the SDC of each mode.
 build/belchen_enc/views.stamp: build/belchen_enc/6_final.odb FORCE
-	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/views.tcl $(TOP_LIB) $(PNR_TOOLS)
+	@$(STAMP) $@ $< $(PARTITION_VIEWS) flow/belchen_enc/views.tcl $(VIEW_LIMITS) $(TOP_LIB) $(PNR_TOOLS)
 
 TOP_VIEWS := build/belchen_enc/views/belchen_enc.lef $(foreach corner,SS TT FF,build/belchen_enc/views/belchen_enc_$(corner).lib)
 
 $(TOP_VIEWS) &: build/belchen_enc/views.stamp
 	for corner in SS TT FF; do \
 	    $(call top_stage,CORNER=$$corner,flow/belchen_enc/views.tcl,build/belchen_enc/views_$$corner.log); \
+	    $(call view_limits,$${corner},build/belchen_enc/views/belchen_enc_$$corner.lib); \
 	done
 
 .PHONY: views-belchen_enc
