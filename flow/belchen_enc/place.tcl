@@ -228,6 +228,9 @@ puts $handle $line
 close $handle
 check_constrained $report_dir/3_check_setup.txt
 
+# PARTITION OUTPUT BUFFERS
+partition_output_buffers cfg_free BUFx6f_ASAP7_75t_L
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

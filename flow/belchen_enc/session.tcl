@@ -108,3 +108,47 @@ proc bounded_hold_repair {} {
         puts "hold repair stopped at its buffer bound: $message"
     }
 }
+
+# PARTITION OUTPUT BUFFERS
+# The partition's timing view gives cfg_free's clock-to-output as a
+# function of its load: 522.2 ps at the least load at SS, 592.7 ps into
+# the 23.4 fF of wire to the first top buffer in T6, where that output
+# starts the worst setup path (u_port1/cfg_free to the writer's
+# load_history, -38.0 ps). A buffer beside each partition's cfg_free pin,
+# just outside its keep-out on the north edge, leaves the partition only
+# that buffer's input to drive. In T7 the last repair stage added them
+# (-38.0 ps to passing on that class); placement adds them since, ahead of
+# its electrical repair, so that every stage times them, and the detailed
+# placer legalises them.
+proc partition_output_buffers {pin master} {
+    set added 0
+    foreach inst [[level_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^u_port[0-9]+$} $name]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "$name/$pin has no net"
+        }
+        set net [$iterm getNet]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {[[$inst getBBox] yMax] + [dbu 2.0]}]
+        set buffer_name ${name}_${pin}_buffer
+        set buffer [odb::dbInst_create [level_block] [[ord::get_db] findMaster $master] $buffer_name]
+        set stub [odb::dbNet_create [level_block] ${buffer_name}_net]
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "partition outputs: $added buffers on $pin"
+    if {$added != 8} {
+        fail "expected 8 partitions, found $added"
+    }
+    return $added
+}
