@@ -32,6 +32,8 @@ Views
 
 Each Liberty view is written in an OpenROAD session of its own with one corner loaded, from an SDC without driving cells, because a session with several corners gives the fast view the slow clock-to-output and a driving cell adds its delay to every arc.
 The session reads back the SPEF that it extracts before it writes the model, since the timer otherwise has no wires.
+OpenROAD's model gives the input pins no slew limit, so ``scripts/view_limits.py`` then writes the kit's ``default_max_transition`` (320 ps at every corner) into each input pin and bus of the view, the clock pin included; the view is removed when the script cannot do so.
+A level that reads the view then holds the slew at every partition input to the limit of the cells behind it: without it, run T7 left 1,662 partition inputs over 320 ps (up to 2,495.9 ps on ``cfg_wr_data``) that neither the top's flow nor its sign-off saw.
 The SRAMs have a typical view only, so every timing figure of a view is an estimate.
 
 Partition pin order

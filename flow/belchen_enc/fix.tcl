@@ -30,6 +30,14 @@ report_stage 5_3_fix_initial
 
 source flow/belchen_enc/repair_round.tcl
 
+# SETUP MARGIN
+# The round routes every signal net again, and in T7 that moved paths it
+# did not change: u_counters3's in_frame path read +10.0 ps on the round's
+# timing and -3.7 ps on the route's extraction. The routed rounds
+# therefore repair setup to 25 ps, not the flow's 10 ps; on T7's
+# extraction 35 endpoints lay under 25 ps (T7 record).
+set ::setup_margin 25
+
 # RING OUTPUTS IN SHIFT
 # As in the routed repair stage: their hold is repaired against
 # ring_clk's mean less 65 ps, and the SDC is read again after the round.

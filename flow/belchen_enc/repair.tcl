@@ -43,6 +43,14 @@ report_stage 5_2_repair_initial
 source flow/belchen_enc/repair_round.tcl
 source flow/belchen_enc/retap.tcl
 
+# SETUP MARGIN
+# The round routes every signal net again, and in T7 that moved paths it
+# did not change: u_counters3's in_frame path read +10.0 ps on the round's
+# timing and -3.7 ps on the route's extraction. The routed rounds
+# therefore repair setup to 25 ps, not the flow's 10 ps; on T7's
+# extraction 35 endpoints lay under 25 ps (T7 record).
+set ::setup_margin 25
+
 # RING OUTPUTS IN SHIFT
 # Shift times ring_out against the mean of every register under the one
 # scan clock, 56.7 ps after ring_clk's own mean at FF in T5's sign-off, and
