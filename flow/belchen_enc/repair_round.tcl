@@ -94,7 +94,19 @@ proc top_repair_routed {stage clock_slew hold_margin route_args {free_ports {}} 
     }
     repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_gate_cloning
     if {$hold_margin ne ""} {
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin
+        # The repair can end early when it undoes an insertion (see
+        # bounded_hold_repair in session.tcl), so it is called again while
+        # it adds cells and hold is below the margin, three calls at most.
+        for {set call 1} {$call <= 3} {incr call} {
+            set before [llength [[level_block] getInsts]]
+            repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_margin
+            set added [expr {[llength [[level_block] getInsts]] - $before}]
+            set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+            puts [format "round hold repair call %d: %d cells added, worst hold %.1f ps" $call $added $worst]
+            if {$added == 0 || $worst >= $hold_margin} {
+                break
+            }
+        }
     }
 
     set changed_cells {}

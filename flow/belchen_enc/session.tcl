@@ -100,12 +100,39 @@ proc check_placed {} {
 # stage found 6,725 endpoints (T3 on R8's: 5,563) and stopped at 25%
 # after 14,123 buffers with 78 endpoints left, the worst the scan paths
 # into the configuration writer (-234.1 ps at SS), so the bound is 30%.
+# OpenROAD's hold repair sets its count of inserted buffers back to 0
+# whenever it undoes an insertion (a setup or slew check), and it ends as
+# soon as a pass seems to add nothing. Its count is then no measure of
+# what it did: T8's tree stage reported 213 hold buffers where 15,597
+# stood in the database, and stopped at -142.3 ps with 4,150 endpoints
+# under the margin, while a second call on that database took them to
+# +8.0 ps. The bound is therefore counted from the database, and the
+# repair is called again while it adds cells and hold is below the margin
+# (four calls at most).
 proc bounded_hold_repair {} {
-    if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30} message]} {
-        if {![regexp {RSZ-0060} $message]} {
-            fail "hold repair: $message"
+    set start [llength [[level_block] getInsts]]
+    set bound [expr {int(0.30 * $start)}]
+    for {set call 1} {$call <= 4} {incr call} {
+        set before [llength [[level_block] getInsts]]
+        set left [expr {$bound - ($before - $start)}]
+        if {$left <= 0} {
+            puts "hold repair reached its bound of $bound cells"
+            break
         }
-        puts "hold repair stopped at its buffer bound: $message"
+        set percent [expr {100.0 * $left / $before}]
+        if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $percent} message]} {
+            if {![regexp {RSZ-0060} $message]} {
+                fail "hold repair: $message"
+            }
+            puts "hold repair stopped at its buffer bound: $message"
+            break
+        }
+        set added [expr {[llength [[level_block] getInsts]] - $before}]
+        set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+        puts [format "hold repair call %d: %d cells added, worst hold %.1f ps" $call $added $worst]
+        if {$added == 0 || $worst >= $::hold_margin} {
+            break
+        }
     }
 }
 
