@@ -55,16 +55,22 @@ if {$step eq "global"} {
     }
 
     # REPAIR
-    # Only the nets that repair touched are routed again. Hold is left to
-    # the tree stage's bounded repair and to the routed repair stage: on
-    # global-route parasitics every buffer that hold repair adds is routed
-    # again at once, and in T1 it ran 47 minutes on 9,274 endpoints without
-    # finishing its first pass.
+    # Hold is left to the tree stage's bounded repair and to the routed
+    # repair stage: on global-route parasitics every buffer that hold
+    # repair adds is routed again at once, and in T1 it ran 47 minutes on
+    # 9,274 endpoints without finishing its first pass.
+    # After the repair the whole die is routed again, as in the first
+    # route. The incremental form (global_route -start_incremental around
+    # the legalisation, -end_incremental after it) routed only the touched
+    # nets, but in T8 its maze stage ran 20 minutes on one thread without
+    # ending, for 230 repair buffers and legalisation moves of up to 79 um
+    # around a route that had needed 11 extra iterations to lose its
+    # overflow; the first full route had taken 9 min 34 s.
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+    global_route -congestion_iterations 30 -allow_congestion -resistance_aware -critical_nets_percentage 10 \
+        -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
 
     check_placed
     global_connect
