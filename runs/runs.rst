@@ -547,3 +547,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations (DRC, LVS not run)
      - 67,785
      - 10,130.4
+   * - T8 (belchen_enc_route10.rst)
+     - a495363
+     - belchen_enc (R9b's views with the input slew limit; cfg_free buffers at placement; hold repair called again; full global route after repair)
+     - global route; detailed route ended by the machine's stop
+     - -14.8 (global route)
+     - -53.4
+     - -7.9 (global route)
+     - 0
+     - 
+     - 
+     - 
