@@ -66,6 +66,11 @@ if {$step eq "global"} {
     # ending, for 230 repair buffers and legalisation moves of up to 79 um
     # around a route that had needed 11 extra iterations to lose its
     # overflow; the first full route had taken 9 min 34 s.
+    # The second route moves paths that the repair did not change: in T8
+    # the repair reached +10.1 ps on its estimates and the stage ended at
+    # -14.8 ps after the route. Setup is therefore repaired to 25 ps here,
+    # as in the routed rounds.
+    set ::setup_margin 25
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
     detailed_placement
