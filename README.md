@@ -80,5 +80,5 @@ The tools are those of this machine: `signoff` (the project's sign-off command),
 - `doc/interface.rst`: ports, ring messages, registers and the outcome of requests that meet.
 - `doc/integration.rst`: views, pin order, clocks, test and power for integration.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/eco.rst`: the late kit and how the ECO applies it.
+- `doc/eco.rst`: one page on the late kit, how the ECO applies it and what it changed at each level.
 - `runs/runs.rst`: the table of runs and their records.
