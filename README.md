@@ -28,25 +28,25 @@ The partition's outline is derived from its synthesised standard-cell area at fr
 Each figure names the run that gave it; the runs are recorded in `runs/` with their commits: R8 with the flow of `313aca5` to its tree and of `9e3e11b` after it, R9 with that of `e0797e9` and R9b (its last repair stage, finish and views) with that of `d88c2f3` (sign-off and scan check at `15d5b60`), T8 with that of `a495363`, T7 with that of `a1f5104` (timing, own checks and views with the scripts of the commit that adds its record), T6 with that of `a7443b0` (the same), T5 with that of `9a582b1` (the same), T4 with that of `16e8947`, T3 with that of `0def075`, T2e with that of `80e42e5`, T1 with that of `a4c7012` (finish and GDS `0824574`), E4 with that of `d04ef5c`, E5 with that of `785bdfd`. The own checks on R8 (targets, scan shift) ran with the scripts of the commit that adds its record.
 Figures that rest on the SRAMs' typical-only views (all timing, power and drop) are estimates.
 
-| target (requirements) | measured | run |
-|---|---|---|
-| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top: T7 setup -3.7 ps at SS on 1 endpoint, hold passing in func and shift at every corner (`--only slack,electrical,clocks` on its last repair stage); T6 (sign-off) setup -38.0 ps at SS, hold -9.9 ps at FF in func and -12.5 ps in shift; T5 -81.0 ps, -44.9 ps and -47.5 ps; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | R8, R9b, T1, T4, T5, T6, T7 |
-| line rate at least 200 Gb/s per port | 270.51 Gb/s | R7 (bench) |
-| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | R7 (bench), `make depths` at d357d34 |
-| partition about 26,000 cells | 24,323 synthesised, 31,828 routed (R9b; R7: 35,408) | R9b |
-| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,785 routed after the last repair stage (T7; T6 67,710, T5 67,762) | T4, T6, T7 |
-| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,785 (`make targets` on R9b and T7) | R9b, T7 |
-| partition utilisation 48% | 47.4% routed (cells 4,916.3 and macros 8,730.1 um2 over a core of 28,780.5 um2, from R9b's sign-off figures; R8 47.4% by `make targets`); R7 51.6% (missed) | R7, R8, R9b |
-| channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | T2e |
-| outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | T2e, R8 |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (R7, R8); top routed on M2-M7 with M8 and M9 for power (T1) | R7, R8, T1 |
-| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top 1.52% on VDD and 1.53% on VSS (T6 sign-off; T5 the same; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | R9b, T6, T5, T1 |
-| power | partition 44.13 mW (R9b); top 398.7 mW at SS, with each partition at its own 44.13 mW (T6 sign-off; T5 the same) | R9b, T6, T5 |
-| DRC and LVS | partition: both pass (R9b); top: both pass (T6; T5 with routing too) | R9b, T6, T5 |
-| clock slew 60 ps at TT | partition 50.6 ps (R9b); top 43.9 ps (T6 sign-off; T5 43.6 ps) | R9b, T6, T5 |
-| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top (T6 sign-off): clk 42.2 ps at SS, 29.4 ps at TT and 28.9 ps at FF, ring_clk 50.0 ps at SS against 250 ps; T5 missed with clk at 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF, ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | R9b, T6, T5, T4, T1 |
-| testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | R7, T1, CI at this checkout |
-| ECO on the late kit | partition: SIGNOFF PASS on R9b (setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added, no banned cell); top not run | E5 |
+| target (requirements) | frozen design | late kit ECO | run |
+|---|---|---|---|
+| core clock 941 ps at SS with OCV, and hold at FF | partition (sign-off): setup +11.7 ps at SS, hold +3.3 ps at FF (R9b; R8: +27.6 and +9.4 ps). Top: T7 setup -3.7 ps at SS on 1 endpoint, hold passing in func and shift at every corner (`--only slack,electrical,clocks` on its last repair stage); T6 (sign-off) setup -38.0 ps at SS, hold -9.9 ps at FF in func and -12.5 ps in shift; T5 -81.0 ps, -44.9 ps and -47.5 ps; T4's route -42.9 ps and -13.3 ps (`--only`); T1 -172.5 ps and -347.0 ps in shift | partition (sign-off): setup +14.3 ps at SS, hold +8.4 ps at FF; top not run | R8, R9b, T1, T4, T5, T6, T7, E5 |
+| line rate at least 200 Gb/s per port | 270.51 Gb/s | the same RTL | R7 (bench) |
+| latency at most 15 cycles, 1:1 with the depth | 14 at `DELAY_DEPTH` 11 (depth + 3); the bench passes at every depth from 7 to 11 | the same RTL | R7 (bench), `make depths` at d357d34 |
+| partition about 26,000 cells | 24,323 synthesised, 31,828 routed (R9b; R7: 35,408) | 31,862 routed (34 added) | R9b, E5 |
+| top about 16,000 cells | 38,828 synthesised (cause in doc/spec.rst), 66,054 at global route, 15,143 of them hold buffers on the port paths (T4), 67,785 routed after the last repair stage (T7; T6 67,710, T5 67,762) | not run | T4, T6, T7 |
+| SLVT at most 25% of cells | partition 0.1% of 31,828 cells, top 0.4% of 67,785 (`make targets` on R9b and T7) | partition: not measured (4 cells resized); top not run | R9b, T7 |
+| partition utilisation 48% | 47.4% routed (cells 4,916.3 and macros 8,730.1 um2 over a core of 28,780.5 um2, from R9b's sign-off figures; R8 47.4% by `make targets`); R7 51.6% (missed) | 47.4% (cells 4,920.2 um2) | R7, R8, R9b, E5 |
+| channels at most 8 um | 7.83 um (floorplan of T2c and T2e) | floorplan unchanged | T2e |
+| outline about 5:1, partitions in one row | 5.05:1 (1,244.3 x 246.2 um, 306,402 um2, inside the 280,000 to 310,000 um2 goal); partition 29,529 um2 (goal 26,900 to 29,800) | outline unchanged (sign-off's frozen check) | T2e, R8 |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, supply pins on M6 (R7, R8); top routed on M2-M7 with M8 and M9 for power (T1) | partition as frozen; top not run | R7, R8, T1, E5 |
+| static IR drop 3% per rail (1% partition, 2% top) | partition 0.57% (R9b); top 1.52% on VDD and 1.53% on VSS (T6 sign-off; T5 the same; T4's route 1.51% and 1.53%); T1 11.39% and 10.60% on its unsized grid | partition 0.57%; top not run | R9b, T6, T5, T1, E5 |
+| power | partition 44.13 mW (R9b); top 398.7 mW at SS, with each partition at its own 44.13 mW (T6 sign-off; T5 the same) | partition 44.36 mW at SS; top not run | R9b, T6, T5, E5 |
+| DRC and LVS | partition: both pass (R9b); top: both pass (T6; T5 with routing too) | partition: both pass; top not run | R9b, T6, T5, E5 |
+| clock slew 60 ps at TT | partition 50.6 ps (R9b); top 43.9 ps (T6 sign-off; T5 43.6 ps) | partition 59.3 ps; top not run | R9b, T6, T5, E5 |
+| skew at the port registers (47.05 ps for clk) | partition 39.7 ps (R9b); top (T6 sign-off): clk 42.2 ps at SS, 29.4 ps at TT and 28.9 ps at FF, ring_clk 50.0 ps at SS against 250 ps; T5 missed with clk at 50.8 ps at SS, 53.7 ps at TT and 59.3 ps at FF, ring_clk 33.8 ps against 250 ps; T4's route 53.9 ps at SS; T1 147.9 ps | partition 40.3 ps; top not run | R9b, T6, T5, T4, T1, E5 |
+| testbench, coverage, mutants | bench 15 of 15 items pass (16 of 16 at the top); lines and branches 100%; mutants 30/30 and 18/20 (partition, 2 survivors listed in the run's notes), 27/30 and 18/20 (top) | the same RTL | R7, T1, CI at this checkout |
+| ECO on the late kit, no banned cell | the frozen dont-use list already bans 189 of the 195 banned cells, and the flow never reads the other 6 (doc/eco.rst) | partition: SIGNOFF PASS on R9b, 0 banned instances, 34 cells and 3.9 um2 added; top not run | E5 |
 
 Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, last repair stage, finish, GDS and views (T7), with every layout, function, structure and clock check of its last whole sign-off run passing (T6); the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
 Open (each with its figure in `signoff/pending`): the top's detailed route, routed repair stages and whole sign-off run with the limited views (T8 reached global route); the top's slack (one setup endpoint, -3.7 ps) and two pins' slew (326.6 ps against 320 ps) after its last repair stage (T7), and its whole sign-off run on T7; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
