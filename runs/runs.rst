@@ -558,3 +558,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 
      - 
+   * - R10 (enc_port_route6.rst)
+     - a495363
+     - enc_port (built again from the committed files on a new machine; 14 threads from the tree on)
+     - 6_final and views; whole sign-off run SIGNOFF PASS; scan check passes
+     - +11.7 (sign-off)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 31,828
+     - 4,916.3

@@ -10,7 +10,7 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ## Status
 
-The partition `enc_port` is **signed off** on the flow of this checkout: run R9b gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, `runs/enc_port_route5.rst`), and the scan shift check passes on it.
+The partition `enc_port` is **signed off** on the flow of this checkout: run R10 (`runs/enc_port_route6.rst`), the partition built again from the committed files on a new machine, repeats every stage figure of R9b and gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`, setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation, every figure within the record of `runs/signoff.csv`), and the scan shift check passes on it.
 R9 rebuilt the partition from its floorplan with `test_mode` freed for every electrical repair (R8's only failure, six pins at 373.6 ps of slew); its sign-off then missed hold by 3.2 ps at FF on one broadcast port into a template SRAM, which the hold stage's full reroute had taken back, and a last repair stage on the routed database (`5_4_fix`, 43 hold buffers, clock wires kept) closed it.
 The top level is not signed off.
 Its latest run is T8 (`runs/belchen_enc_route10.rst`): the top again from global placement with the partition views that carry the slew limit on their inputs, the `cfg_free` buffers placed with the design, a hold repair called again while it adds cells, and a full global route after the global route stage's repair. At global route it read setup -14.8 ps and hold -7.9 ps on estimates with no overflow, and 4 partition input pins over the slew limit (worst 352 ps) where T7 had 1,662; its detailed route was ended within its first hour by the machine's stop, which took the build folder with it. Every result is being built again from the committed files (the partition first, run R10).
