@@ -569,3 +569,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations, DRC and LVS pass
      - 31,828
      - 4,916.3
+   * - T9 (belchen_enc_route11.rst)
+     - 2b62bed
+     - belchen_enc (built again on a new machine on R10's views; global route stage repairs setup to 25 ps)
+     - global route
+     - +0.6 (global route)
+     - 0
+     - -6.8 (global route, 1 endpoint)
+     - 0
+     - 
+     - 69,708
+     - 10,272.7

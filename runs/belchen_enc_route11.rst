@@ -1,0 +1,47 @@
+======================================================================
+T9: the top built again on a new machine, to global route
+======================================================================
+
+T9 builds the top again from the committed files on the new machine, from synthesis and its floorplan, on R10's partition views (``runs/enc_port_route6.rst``), with the flow of ``2b62bed``: T8's flow with the global route stage's setup repaired to 25 ps.
+``make grt-belchen_enc NUM_THREADS=8 TOP_NUM_THREADS=8``, beside the partition's sign-off and ECO.
+
+Why the margin
+==============
+
+In T8 the global route stage's repair reached +10.1 ps on its estimates (the flow's 10 ps margin), and the full global route after it left -14.8 ps: the route moved paths that the repair had not changed, as the routed rounds' reroutes do (T7 record).
+The stage now repairs setup to 25 ps, as the routed rounds do.
+
+The run
+=======
+
+.. code-block:: text
+
+   SYNTH belchen_enc cells 38828 without buffers and ties 34624 flip-flops 14767 clock gates 242 macros 8
+   3_place:  partition outputs: 8 buffers on cfg_free
+             stage 3_place setup WNS 9.5 ps TNS 0.0 ps hold WNS -20.1 ps        cells 49148, area 8112.0 um2
+   4_cts:    stage 4_cts_tree setup WNS -114.9 ps TNS -7661.2 ps hold WNS -199.2 ps
+             hold repair call 1: 15597 cells added, worst hold -142.5 ps
+             hold repair call 2: 137 cells added, worst hold 1.5 ps
+             hold repair call 3: 0 cells added, worst hold 1.5 ps
+             stage 4_cts setup WNS -25.6 ps TNS -867.9 ps hold WNS 2.7 ps
+   5_1_grt:  stage 5_1_grt_initial setup WNS -8.1 ps TNS -69.8 ps hold WNS -7.2 ps
+             [INFO RSZ-0038] Inserted 125 buffers in 81 nets.
+             [INFO RSZ-0094] Found 180 endpoints with setup violations.
+                 final | 0 | 150 | 184 | 0 | 41 | +0.0% | 25.034 | 0.0 | 0.0 | 0 | u_counters7.g_counter\[3\].high\[31\]$_SDFF_PN0_/D
+             [INFO RSZ-0051] Resized 150 instances: 43 up, 0 up match, 0 down, 107 VT
+             stage 5_1_grt setup WNS 0.6 ps TNS 0.0 ps hold WNS -6.8 ps
+             cells 69708 area 10272.7 um2
+             clock latency 402.1 to 942.0 ps, spread 539.9 ps
+             hold endpoints by pin: D 1
+             SLVT 337 cells, 0.5%
+             congestion markers 0
+
+Placement and the tree stage equal T8's figure for figure, so the top's flow too repeats on another machine.
+At global route the repair to 25 ps (184 buffers, 150 cells resized, 107 of them to another threshold voltage, 41 pin swaps) took setup from -8.1 ps to +25.0 ps on its estimates, and the full route after it left +0.6 ps with no negative slack: the route took 24.4 ps of the margin, as it took 24.9 ps in T8.
+Hold misses on one endpoint (a D pin) by 6.8 ps, left to the routed repair stage; T8 had -7.9 ps.
+The stage took 39 minutes; floorplan to global route took 1 h 12 min.
+
+Not run
+=======
+
+The detailed route (3 h 29 min to 4 h 13 min in T4 to T7) would not have ended inside the session, so it was not started; the routed repair stage, the last repair stage, the finish, the views and the sign-off of T9 have not run.
