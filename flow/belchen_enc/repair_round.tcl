@@ -88,7 +88,13 @@ proc top_repair_routed {stage clock_slew hold_margin route_args {free_ports {}} 
     foreach port $free_ports {
         unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin 20 -cap_margin 10
+    # Slew is repaired to 30% under the limit (224 ps of 320 ps): in T7 the
+    # round left no pin above 256 ps (a 20% margin) on its own parasitics,
+    # and its reroute of every signal net raised two pins by more than 70 ps
+    # to 326.6 ps. In T9's global route stage, after a repair to the limit
+    # on the first route, the second left place37374/A at 454.7 ps and 68
+    # more pins over 320 ps (5_1_grt_electrical.txt).
+    repair_design -slew_margin 30 -cap_margin 10
     foreach port $free_ports {
         set_case_analysis 0 [get_ports $port]
     }
