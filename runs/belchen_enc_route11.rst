@@ -41,6 +41,19 @@ At global route the repair to 25 ps (184 buffers, 150 cells resized, 107 of them
 Hold misses on one endpoint (a D pin) by 6.8 ps, left to the routed repair stage; T8 had -7.9 ps.
 The stage took 39 minutes; floorplan to global route took 1 h 12 min.
 
+Slew at global route
+====================
+
+The stage's report (``5_1_grt_electrical.txt``, global route parasitics at SS) lists 69 pins over 320 ps, worst ``place37374/A`` at 454.7 ps; T8's probe counted 82.
+The stage's electrical repair (81 nets, 125 buffers) worked on the first route, and the second route, after the setup repair and legalisation, is what the pins are over on.
+A scratch session on the stage's database read three of them:
+
+- ``place37374/A``: its driver ``_39586_`` is an ``A2O1A1O1Ixp25`` driving 12.1 fF of wire over about 37 um.
+- ``wire47912/A``: a ``BUFx16f`` drives 38.1 fF from the north strip to the south (y 218 to 12 um).
+- ``u_port0/cfg_wr_data[235]``: a ``BUFx3`` drives 31.6 fF over about 151 um to the partition pin (4 partition inputs are on the list).
+
+The routed repair stage repairs slew on its own extraction; its margin is now 30% (224 ps) in place of 20%, since T7's round left two pins at 326.6 ps after its reroute of every signal net from a 256 ps repair (commit ``e67ff2c``; it changes only the routed rounds' scripts, so T9's databases stay current).
+
 Not run
 =======
 
