@@ -72,3 +72,21 @@ Clock slew 50.6 ps at TT, port skew 39.7 ps at SS, 28.8 ps at TT and 22.7 ps at 
 The record check finds every main figure within 2% of R9b's row in ``runs/signoff.csv``; they are equal.
 
 ``make scan-check-enc_port``: SCAN PASS, 8 chains of 900 flip-flops, every pattern bit returned.
+
+The late kit ECO on R10
+=======================
+
+``make eco-enc_port views-eco-enc_port BACK_END_NUM_THREADS=6`` started on R10's final database beside the top's stages:
+
+.. code-block:: text
+
+   late kit: 0 banned instances in the frozen database
+   stage 7_eco_initial   setup WNS -14.1 ps TNS -37.9 ps hold WNS 6.0 ps
+   stage 7_eco_allowance setup WNS -14.1 ps TNS -37.9 ps hold WNS -4.8 ps
+   [INFO RSZ-0038] Inserted 30 buffers in 23 nets.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   ECO round: 38 cells changed, 0 clock nets touched; 31946 nets lose their wires, 1395 clock nets keep them
+   detailed route: 14,158 violations after the first pass (27 min on 6 threads)
+
+Up to its detailed route the round equals E5's (``enc_port_eco4.rst``) figure for figure.
+Its detailed route had not ended when the session's work was handed in, so the ECO database, its views and its sign-off were not rebuilt on this machine; E5's sign-off stands for the ECO version.

@@ -21,7 +21,7 @@ T6 (`runs/belchen_enc_route8.rst`) gave SIGNOFF FAIL with slack and electrical o
 T4's shift-mode class (the ring node's bus into the writer, -448.9 ps) is closed by a hold false path whose proof runs in `make shift-d-proof` (review row C17).
 Since T1 each cause of its failures has a fix in the flow or the RTL: the top's scan segment after the last partition, the input slice's release register kept, a sized power grid with a bump array, a new clock tree, and the partition's new outline.
 A round that opens only the changed nets routes clean, since the cause of its DRT-1231 stops was found (wires split inside their own pins), but it rewired most of the partition in as long as a full route, so it stays outside the flow.
-The late kit ECO of the partition is signed off on R9b: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 30 checks (run E5, `runs/enc_port_eco4.rst`: setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added), and the banned-cell check passes on its database. The top's ECO has not run. Its round now takes the routed repair stage's form, banned cells swapped just ahead of the sink clock slew step (the hook had named a step that the round no longer calls); a trial on T5's final database stopped in its closing incremental global route after three hours (T6 record), and the same trial on T6's final database reached the round's end in 4 min 30 s on one thread, with no banned instance to swap and setup -18.3 ps left on the `cfg_free` class under the late capacitance, the class that T7's buffer takes on (T7 record).
+The late kit ECO of the partition is signed off on R9b: `signoff run signoff/enc_port.eco.toml` gives SIGNOFF PASS with 30 checks (run E5, `runs/enc_port_eco4.rst`: setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added), and the banned-cell check passes on its database. Its database has not been built again on the new machine: the round on R10 equals E5's up to its detailed route, which had not ended when this work was handed in (R10 record). The top's ECO has not run. Its round now takes the routed repair stage's form, banned cells swapped just ahead of the sink clock slew step (the hook had named a step that the round no longer calls); a trial on T5's final database stopped in its closing incremental global route after three hours (T6 record), and the same trial on T6's final database reached the round's end in 4 min 30 s on one thread, with no banned instance to swap and setup -18.3 ps left on the `cfg_free` class under the late capacitance, the class that T7's buffer takes on (T7 record).
 
 **RTL freeze** is declared at commit `d357d34`. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`: the one change since then keeps the input slice's release register (`runs/rtl_release_merge.rst`).
 The partition's outline is derived from its synthesised standard-cell area at freeze, 3,505.7 um2, times 1.45 for scan, tree and repair (1.48 measured in R7), plus 8,730.1 um2 of SRAMs, at 48%: a core of 142.5 x 202.0 um.
