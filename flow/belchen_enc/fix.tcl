@@ -42,7 +42,37 @@ set ::setup_margin 25
 # As in the routed repair stage: their hold is repaired against
 # ring_clk's mean less 65 ps, and the SDC is read again after the round.
 set_output_delay {*}[at_mean_arrival ring_clk] -min -65 [get_ports {ring_out_valid ring_out_data[*]}]
-top_repair_routed 5_3_fix 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode}
+
+# A ROUND ONLY WHERE A LIMIT IS MISSED
+# The round routes every signal net again (4 h 13 min in T7), and that
+# reroute alone moved an endpoint it had not changed by 13.7 ps in T7. So
+# when the routed repair stage's own extraction already meets sign-off's
+# limits with a guard (setup and hold at both corners, with the shift
+# paths and the ring outputs' shift hold as the round sees them; slew and
+# capacitance with test_mode freed), the stage changes nothing and keeps
+# every wire. The clock sinks are not counted: the routed repair stage's
+# round held them to the same 55 ps and kept every clock wire. The guard
+# of 2 ps covers the step from this extraction to sign-off's (T7: both
+# read -3.7 ps on the same endpoint).
+set fix_guard 2.0
+unset_case_analysis [get_ports test_mode]
+foreach command {max_slew_violation_count max_capacitance_violation_count} {
+    if {[info commands ::sta::$command] eq ""} {
+        fail "sta::$command is not available"
+    }
+}
+set fix_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set fix_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set fix_slew [sta::max_slew_violation_count]
+set fix_cap [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "last repair stage needs: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations (guard %.1f ps)" \
+    $fix_setup $fix_hold $fix_slew $fix_cap $fix_guard]
+if {$fix_setup >= $fix_guard && $fix_hold >= $fix_guard && $fix_slew == 0 && $fix_cap == 0} {
+    puts "the routed repair stage meets the limits: no round, every wire stays"
+} else {
+    top_repair_routed 5_3_fix 55 $hold_margin {-droute_end_iter 64 -verbose 1} {test_mode}
+}
 
 check_placed
 report_cells $report_dir/5_3_fix_cells.txt
