@@ -54,7 +54,28 @@ A scratch session on the stage's database read three of them:
 
 The routed repair stage repairs slew on its own extraction; its margin is now 30% (224 ps) in place of 20%, since T7's round left two pins at 326.6 ps after its reroute of every signal net from a 256 ps repair (commit ``e67ff2c``; it changes only the routed rounds' scripts, so T9's databases stay current).
 
+Detailed route
+==============
+
+In the next session, with the cache kept, ``make route-belchen_enc TOP_NUM_THREADS=14`` ran the route stage on T9's global route database (flow of ``67d8d49``; the route stage's script is that of ``2b62bed``), beside the partition's ECO at 4 threads and nice 19:
+
+.. code-block:: text
+
+   violations after each pass: 42704 8770 6020 379 104 56 24 24 1 1 1 0
+   [INFO DRT-0267] cpu time = 35:52:07, elapsed time = 04:18:05, peak = 21240.95 (MB)
+   stage 5_route setup WNS -39.5 ps TNS -235.0 ps hold WNS -22.7 ps
+   cells 69708 area 10272.7 um2
+   clock latency 384.9 to 929.6 ps, spread 544.7 ps
+   worst clock slew 141.9 ps at wire47893/A
+   hold endpoints by pin: D 5 SI 1
+
+Detailed routing took 4 h 18 min (passes of 53, 78 and 45 minutes first, peak 21.2 GB) and ended with no violation.
+On the stage's extraction the worst setup path lies inside ``u_counters3`` (``g_counter[0].low[2]`` into ``g_counter[0].carry``, -39.5 ps at SS), the class of T7's last endpoint; the route took 40.1 ps from the global route stage's +0.6 ps.
+The electrical report lists 303 pins over the slew limit at SS, worst ``wire48083/A`` at 688.2 ps; they were not read further.
+Hold misses by 22.7 ps on 6 endpoints (5 D pins, 1 SI pin).
+These are what the routed repair stage (``make repair-belchen_enc``) takes on, with its 25 ps setup margin and 30% slew margin.
+
 Not run
 =======
 
-The detailed route (3 h 29 min to 4 h 13 min in T4 to T7) would not have ended inside the session, so it was not started; the routed repair stage, the last repair stage, the finish, the views and the sign-off of T9 have not run.
+The routed repair stage, the last repair stage, the finish, the views and the sign-off of T9 have not run: the routed repair stage routes every signal net again (about 4 hours) and could not end inside the session that ran the route.

@@ -89,4 +89,20 @@ The late kit ECO on R10
    detailed route: 14,158 violations after the first pass (27 min on 6 threads)
 
 Up to its detailed route the round equals E5's (``enc_port_eco4.rst``) figure for figure.
-Its detailed route had not ended when the session's work was handed in, so the ECO database, its views and its sign-off were not rebuilt on this machine; E5's sign-off stands for the ECO version.
+Its detailed route had not ended when that session's work was handed in.
+
+E6: the same ECO run again to its end
+-------------------------------------
+
+In the next session ``make eco-enc_port views-eco-enc_port BACK_END_NUM_THREADS=4`` ran again from R10's final database (nice 19, beside the top's detailed route), flow of ``67d8d49``:
+
+.. code-block:: text
+
+   violations after each pass: 14158 2021 1488 85 1 1 0
+   late kit: 0 banned instances after the ECO
+   stage 7_eco setup WNS 14.3 ps TNS 0.0 ps hold WNS 8.4 ps
+   cells 31862 area 4920.2 um2
+
+Every figure equals E5's, and the three ECO views were written with the 320 ps input limit on 583 pins and buses.
+``make banned-check-enc_port``: BANNED PASS, 0 of 519,741 cell instances banned.
+Its whole sign-off run (``signoff run signoff/enc_port.eco.toml -j 3``, at nice 19) had passed the checks that had ended (clocks, constrained, sdc, ir among them) when it was stopped unfinished before hand-in, with DRC and gate-level simulation still running; it wrote no verdict, so E5's SIGNOFF PASS stays the ECO version's sign-off.
