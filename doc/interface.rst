@@ -116,6 +116,7 @@ Stream protocol
 
 Both streams follow valid/ready rules: a beat moves in a cycle in which valid and ready are both high, and the sender keeps a beat and its flags unchanged until it moves.
 ``in_ready`` and the ready seen by the partition are registered.
+In func mode no output follows an input within a cycle.
 The input side holds ``in_ready`` low in the cycle after every end beat it takes and reopens it for the next window, as the specification's pacing rule states.
 With ``out_ready`` high throughout, a packet buffer that offers back-to-back frames has each start beat taken exactly S = max(M, 6) cycles after the one before.
 ``out_valid`` is high on all M beats of a frame, which leave one in each cycle in which ``out_ready`` is high, and low between frames.
@@ -156,7 +157,7 @@ Partition ports
    * - ``cfg_wr_index``
      - 8
      - in
-     - template index; for targets 2 and 3, bits 5:0 are the option set and bit 6 the half (target 2 only); bit 7 is ignored for targets 2 and 3
+     - template index; for targets 2 and 3, bits 5:0 are the option set and bit 6 the half (target 2 only); bit 7 is ignored for targets 2 and 3, and bit 6 for target 3
    * - ``cfg_wr_data``
      - 256
      - in
@@ -318,7 +319,7 @@ Requests that meet
    * - commit naming ports that are stalled by their MAC
      - completes, since stalled cycles are free for writes
    * - commit with port mask 0
-     - completes at once, writes nothing
+     - completes through the usual handshake and writes nothing
 
 Programming
 -----------

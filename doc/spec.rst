@@ -189,9 +189,9 @@ The output for each accepted start beat is decided by its ``in_len`` alone:
 - Otherwise the outer frame has exactly M beats and ``out_len`` = H + ``in_len``. Frame beat j (j = 0 to N - 1) is the beat that arrived in slot j after the start beat, counting the start beat as slot 0.
 - A slot without a beat (``in_valid`` low inside a frame, or an end beat before slot N - 1) is sent as zero bytes.
 - Beats in slots N and later, up to the end beat, are dropped.
-- A start beat that arrives inside the current frame's window, before an end beat has closed the input, is taken as a body beat; its start flag and fields are ignored.
+- A start beat that arrives inside the current frame's window, before an end beat has closed the input, is taken as a body beat; its start flag and fields are ignored by the pipeline.
 - Beats outside any frame (no start beat before them) are dropped.
-- Inner frames shorter than 60 bytes are sent as they are, since the outer frame is always long enough for Ethernet.
+- Short inner frames are sent as they are, and the MAC pads an outer frame shorter than 60 bytes.
 
 The per-port counters count what was transferred at the ports, so a dropped frame shows as a difference between the input and output counts.
 
@@ -215,7 +215,7 @@ Counters
 --------
 
 Each port has four 64-bit counters in the top: frames in, bytes in, frames out and bytes out.
-A start beat transferred at ``in_*`` adds one frame and its ``in_len`` bytes; a start beat transferred at ``out_*`` adds one frame and its ``out_len`` bytes.
+A start beat transferred at ``in_*`` adds one frame and its ``in_len`` bytes, also when it is taken as a body beat; a start beat transferred at ``out_*`` adds one frame and its ``out_len`` bytes.
 Counters wrap at 2\ :sup:`64` and are cleared by ``rst_n``.
 A snapshot request copies all 32 counters into the snapshot registers at one ``clk`` edge, including every count of that cycle, and the ring reads the snapshot one 32-bit half at a time.
 A snapshot while counters move is consistent across ports and counters for that edge.
@@ -242,7 +242,7 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low.
 They may change at any time, and each is synchronised inside by ``enc_reset_sync`` (two flip-flops).
 The core reset has one synchroniser for each port, placed beside that port's slices and counters, and one more for the configuration writer and the snapshot logic.
-All of them sample the same pin on the same edges, so they agree except when the pin changes within a flip-flop's resolution window, and then a port may leave reset one cycle apart from the others.
+The pin reaches them up to one ``clk`` cycle apart, so a port may enter or leave reset one cycle apart from the others.
 ASAP7's scan flip-flops have no asynchronous reset, so every reset in the design is synchronous and the clocks must run during reset.
 Control flip-flops are reset; data flip-flops (delay line, staging, header and slice data) are not, since reset valid bits qualify them.
 Reset is ORed into every clock-gate enable, and the register that drives the enable tree resets to open, so that no stalled flip-flop misses its reset edge.
@@ -255,7 +255,7 @@ Edges are counted on each reset's own clock.
 Call f0 the first rising edge at which the reset pin is sampled low, and e0 the first rising edge at which it is sampled high again.
 The synchroniser's output is low in every cycle that begins at an edge from f1 to e0, so the logic of that domain is in reset in those cycles and leaves reset in the cycle that begins at e1.
 
-- Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4, so the first start beat after a core reset can be transferred at edge e5. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. During a core reset the ring node refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
+- Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4 at the earliest, so the first start beat after a core reset can be transferred at edge e5 at the earliest. From that cycle on, ``in_ready`` is high in a cycle only if ``out_ready`` was high two cycles earlier and in at least one cycle from the cycle after e1 to three cycles earlier. In the cycle after f1 the output still offers the beat it holds, and the MAC may take it. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. During a core reset the ring node refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
 - Ring reset: a message sampled at ``ring_in_*`` at any ``ring_clk`` edge from f1 to e1 is neither performed, answered nor forwarded, and ``ring_out_valid`` is low from the cycle after f2 until forwarded messages reach it again. A message sampled at e2 or later is handled. Staging words, the hold register and status are cleared. Traffic on the ports goes on.
 - While either reset is seen, both ends of both handshakes are held in reset. A commit or snapshot that is pending when either reset arrives is lost: the ring side clears its pending flags, and a commit that was being carried out may have written some of its ports and not others, so software repeats it. A one-sided reset never makes the other side see a false request or a false acknowledge.
 
