@@ -72,7 +72,7 @@ set_input_delay {*}$ring -max 470 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
-# Requests from the ring node enter enc_sync first stages, and the hold register is qualified data that stays stable until the acknowledge, so ring_clk to clk is bounded by one clk period.
+# Requests from the ring node and its core reset state enter enc_sync first stages, and the hold register is qualified data that stays stable until the acknowledge, so ring_clk to clk is bounded by one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The capture from ring_clk to clk is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -85,7 +85,7 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks
 set_max_delay 2500 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 # rst_n is asserted and released asynchronously at its pin on the west edge and enters only the first stages of the nine clk reset synchronisers: one beside each port along the 1.1 mm row and the central one at the middle of the north strip. Nine independent synchronisers on one asynchronous pin already release their logic up to a cycle apart, so a whole clk period after the half period outside bounds that spread as tightly as half a period would. At placement the buffered wire to port 7's synchroniser took 555 ps against the 443 ps that half a period leaves (run TP1), and after the tree the central one missed by 115 ps (TP2).
 set_max_delay 1411 -from [get_ports rst_n] -to [get_cells {g_port_reset*.u_port_reset_sync.stage1* u_core_reset_sync.stage1*}]
-# The counter snapshot words are held from the snapshot done toggle until the next request, and the ring node samples the word one ring cycle after it sets count_select. The read bus crosses the die and gets that ring period less 500 ps, which stands for the clk insertion at the snapshot registers that -ignore_clock_latency leaves out.
+# The counter snapshot words change only while the ring node reads them as 0 (a snapshot pending, or a core reset that it has seen), and the ring node samples the word one ring cycle after it sets count_select. The read bus crosses the die and gets that ring period less 500 ps, which stands for the clk insertion at the snapshot registers that -ignore_clock_latency leaves out.
 set_max_delay 4500 -ignore_clock_latency -from [get_cells {u_counters*.g_counter*.snapshot_*}] -to [get_pins {u_ring_node.response_n*/D}]
 
 # PARTITION CONFIGURATION PORTS

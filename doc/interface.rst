@@ -258,7 +258,7 @@ Reads of unmapped addresses return 0, and writes to them or to read-only registe
    * - 0x0100 + 8p + 2c + h
      - counter c of port p
      - R
-     - h = 0 low and h = 1 high half of the snapshot of counter c (0 frames in, 1 bytes in, 2 frames out, 3 bytes out), p = 0 to 7
+     - h = 0 low and h = 1 high half of the snapshot of counter c (0 frames in, 1 bytes in, 2 frames out, 3 bytes out), p = 0 to 7; reads 0 in every ring cycle in which ``snapshot_pending`` or ``core_reset`` is set
 
 ``STATUS`` bits:
 
@@ -285,7 +285,7 @@ Reads of unmapped addresses return 0, and writes to them or to read-only registe
      - sticky: a snapshot request arrived while one was pending
    * - 5
      - ``refused``
-     - sticky: a commit or snapshot request arrived during a core reset
+     - sticky: a commit or snapshot request arrived during a core reset, or a commit or snapshot was pending, or accepted, in the ring cycle before the one in which the ring node first saw a core reset
    * - 31:6
      - reserved
      - 0
@@ -313,9 +313,13 @@ Requests that meet
    * - snapshot while counters move
      - all 32 counters are copied at one ``clk`` edge, with every count of that cycle
    * - counter read while a snapshot is pending
-     - the old or the new value of that word, not defined which; software reads after ``snapshot_pending`` falls
+     - reads 0; software reads after ``snapshot_pending`` falls
+   * - counter read during a core reset
+     - the last snapshot's word until the ring node shows ``core_reset``, then 0; after the reset every word reads 0 until the next snapshot
    * - commit or snapshot during a core reset
      - refused, ``refused`` is set
+   * - commit or snapshot pending when a core reset arrives
+     - lost, ``refused`` is set; a lost commit may have written some of its ports
    * - commit naming ports that are stalled by their MAC
      - completes, since stalled cycles are free for writes
    * - commit with port mask 0
@@ -327,4 +331,5 @@ Programming
 A template is written with two commits (target 0 and target 1), each after its eight staging words.
 An option set takes up to two data commits (target 2, index bit 6 for the half) and one length commit (target 3).
 Software waits for ``commit_pending`` to fall before the next commit, and for ``snapshot_pending`` to fall before reading counters.
+After a core reset, software that finds ``refused`` set repeats its last commit or snapshot.
 A commit takes a few ``ring_clk`` cycles for the crossings and at most a few ``clk`` cycles at the ports.

@@ -220,6 +220,9 @@ Counters wrap at 2\ :sup:`64` and are cleared by ``rst_n``.
 A snapshot request copies all 32 counters into the snapshot registers at one ``clk`` edge, including every count of that cycle, and the ring reads the snapshot one 32-bit half at a time.
 A snapshot while counters move is consistent across ports and counters for that edge.
 
+The snapshot registers sit on ``clk`` and the ring node samples their word on ``ring_clk``, so the ring node reads a counter word as 0 in every ring cycle in which the word may be changing: while ``snapshot_pending`` or ``core_reset`` is set in status.
+A core reset clears the snapshots only once the ring node has seen it, through a synchroniser of the ring side's reset state back on ``clk``, so a counter read before that still returns the last snapshot.
+
 Register ring and crossings
 ---------------------------
 
@@ -245,19 +248,19 @@ The core reset has one synchroniser for each port, placed beside that port's sli
 The pin reaches them up to one ``clk`` cycle apart, so a port may enter or leave reset one cycle apart from the others.
 ASAP7's scan flip-flops have no asynchronous reset, so every reset in the design is synchronous and the clocks must run during reset.
 Control flip-flops are reset; data flip-flops (delay line, staging, header and slice data) are not, since reset valid bits qualify them.
-Reset is ORed into every clock-gate enable, and the register that drives the enable tree resets to open, so that no stalled flip-flop misses its reset edge.
+Reset is ORed into every clock-gate enable (for the snapshot registers, the core reset once the ring node has seen it), and the register that drives the enable tree resets to open, so that no stalled flip-flop misses its reset edge.
 
 Minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``.
-32 cycles cover the two synchroniser stages, the reset register in front of each partition, the longest pipeline (``DELAY_DEPTH`` + 6 stages is under 20) being cleared in one edge, and the 5 ns ring clock seeing the core reset through its own synchroniser (two ring edges, 10 ns, against 30 ns).
+32 cycles cover the two synchroniser stages, the reset register in front of each partition, the longest pipeline (``DELAY_DEPTH`` + 6 stages is under 20) being cleared in one edge, and the 5 ns ring clock seeing the core reset through its own synchroniser, with the snapshot clear seeing that back on ``clk`` (two ring edges and three ``clk`` edges, under 14 ns, against 30 ns).
 8 ring cycles (40 ns) cover the ring node's two stages and the core seeing the ring reset (three ``clk`` edges).
 
 Edges are counted on each reset's own clock.
 Call f0 the first rising edge at which the reset pin is sampled low, and e0 the first rising edge at which it is sampled high again.
 The synchroniser's output is low in every cycle that begins at an edge from f1 to e0, so the logic of that domain is in reset in those cycles and leaves reset in the cycle that begins at e1.
 
-- Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4 at the earliest, so the first start beat after a core reset can be transferred at edge e5 at the earliest. From that cycle on, ``in_ready`` is high in a cycle only if ``out_ready`` was high two cycles earlier and in at least one cycle from the cycle after e1 to three cycles earlier. In the cycle after f1 the output still offers the beat it holds, and the MAC may take it. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. During a core reset the ring node refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
+- Core reset: ``in_ready`` is low in every cycle from the one after f1 and is first high in the cycle after e4 at the earliest, so the first start beat after a core reset can be transferred at edge e5 at the earliest. From that cycle on, ``in_ready`` is high in a cycle only if ``out_ready`` was high two cycles earlier and in at least one cycle from the cycle after e1 to three cycles earlier. In the cycle after f1 the output still offers the beat it holds, and the MAC may take it. ``out_valid`` is low from the cycle after f2 until the first frame after reset leaves. Counters, snapshots, the pipeline and the writer are cleared. While the ring node sees the core reset (from its own f1 on ``ring_clk``), it refuses commits and snapshot requests, sets the sticky status bit ``refused`` and shows ``core_reset`` in status. Staging words are kept.
 - Ring reset: a message sampled at ``ring_in_*`` at any ``ring_clk`` edge from f1 to e1 is neither performed, answered nor forwarded, and ``ring_out_valid`` is low from the cycle after f2 until forwarded messages reach it again. A message sampled at e2 or later is handled. Staging words, the hold register and status are cleared. Traffic on the ports goes on.
-- While either reset is seen, both ends of both handshakes are held in reset. A commit or snapshot that is pending when either reset arrives is lost: the ring side clears its pending flags, and a commit that was being carried out may have written some of its ports and not others, so software repeats it. A one-sided reset never makes the other side see a false request or a false acknowledge.
+- While either reset is seen, both ends of both handshakes are held in reset. A commit or snapshot that is pending when either reset arrives is lost: the ring side clears its pending flags, and a commit that was being carried out may have written some of its ports and not others, so software repeats it. The ring node sees a core reset up to two ring cycles after the core does, so it may accept a request in that time that the core never takes. It therefore sets ``refused`` in the ring cycle in which it first sees a core reset if a commit or snapshot was pending, or was accepted, in the cycle before. A commit that the core completed just before the reset may set it too, and repeating that commit writes the same data. A ring reset clears status, so after a ring reset software repeats every commit and snapshot that it has not seen complete. A one-sided reset never makes the other side see a false request or a false acknowledge.
 
 Pipeline
 ========

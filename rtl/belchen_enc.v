@@ -167,6 +167,25 @@ module belchen_enc #(
         .sync_out (snapshot_request_sync)
     );
 
+    // SNAPSHOT CLEAR
+    // The snapshots clear in a core reset only after the ring node has seen it, since until then
+    // the ring node still answers counter reads from them. The minimum core reset outlasts the
+    // ring side's two stages and this synchroniser, so the clear always falls while the counters
+    // are held cleared.
+    wire core_reset_seen_n;
+    reg  snapshot_clear;
+
+    enc_sync u_core_reset_seen_sync (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .async_in (core_reset_ring_n),
+        .sync_out (core_reset_seen_n)
+    );
+
+    always @(posedge clk) begin
+        snapshot_clear <= ~core_reset_n & ~core_reset_seen_n;
+    end
+
     always @(posedge clk) begin
         if (!handshake_reset_n) begin
             snapshot_done <= 1'b0;
@@ -324,6 +343,7 @@ module belchen_enc #(
         .out_len      (out_len[0*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd0),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[0*64 +: 64])
@@ -431,6 +451,7 @@ module belchen_enc #(
         .out_len      (out_len[1*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd1),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[1*64 +: 64])
@@ -538,6 +559,7 @@ module belchen_enc #(
         .out_len      (out_len[2*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd2),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[2*64 +: 64])
@@ -645,6 +667,7 @@ module belchen_enc #(
         .out_len      (out_len[3*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd3),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[3*64 +: 64])
@@ -752,6 +775,7 @@ module belchen_enc #(
         .out_len      (out_len[4*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd4),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[4*64 +: 64])
@@ -859,6 +883,7 @@ module belchen_enc #(
         .out_len      (out_len[5*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd5),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[5*64 +: 64])
@@ -966,6 +991,7 @@ module belchen_enc #(
         .out_len      (out_len[6*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd6),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[6*64 +: 64])
@@ -1073,6 +1099,7 @@ module belchen_enc #(
         .out_len      (out_len[7*14 +: 14]),
         .capture_low  (capture_low),
         .capture_high (capture_high),
+        .clear        (snapshot_clear),
         .read_enable  (count_select[4:2] == 3'd7),
         .read_counter (count_select[1:0]),
         .read_word    (port_count_word[7*64 +: 64])

@@ -15,6 +15,7 @@ module enc_port_counters (
 
     input  wire        capture_low,   // snapshot of the low halves
     input  wire        capture_high,  // snapshot of the high halves, one cycle later
+    input  wire        clear,         // core reset, once the ring node has seen it
     input  wire        read_enable,
     input  wire [1:0]  read_counter,
     output wire [63:0] read_word
@@ -84,19 +85,20 @@ module enc_port_counters (
                 end
             end
 
-            // Reset opens the snapshot gates, so the snapshots load the cleared counters.
+            // The clear opens the snapshot gates while the counters are held cleared, and only once
+            // the ring node reads 0 for every counter word, so no read samples a snapshot as it changes.
             // The kit's flip-flops have only an inverted output, so a snapshot held inverted loads
             // straight from the counter without an inverter on each bit.
             enc_clock_gate u_low_gate (
                 .clk         (clk),
-                .enable      (capture_low | ~rst_n),
+                .enable      (capture_low | clear),
                 .test_enable (scan_en),
                 .gated_clk   (low_clk)
             );
 
             enc_clock_gate u_high_gate (
                 .clk         (clk),
-                .enable      (capture_high | ~rst_n),
+                .enable      (capture_high | clear),
                 .test_enable (scan_en),
                 .gated_clk   (high_clk)
             );

@@ -24,7 +24,7 @@ module enc_ring_node #(
     output wire         snapshot_request,  // toggle
     input  wire         snapshot_done,     // toggle from clk
     output reg  [4:0]   count_select,
-    input  wire [63:0]  count_word         // snapshot word from clk, stable while no snapshot is pending
+    input  wire [63:0]  count_word         // snapshot word from clk, read only while it cannot change
 );
 
     localparam [15:0] ADDRESS_ID = 16'h0000;
@@ -138,6 +138,24 @@ module enc_ring_node #(
 
     assign status_clear = write & (address == ADDRESS_STATUS_CLEAR);
 
+    // A request accepted before the ring side sees a core reset is cleared with the handshake
+    // by that reset, and the core side may never have taken it, so its loss is reported. The
+    // pending flags, with a request accepted at the same edge, are taken from the cycle before,
+    // since the core side's reset of its done toggle can reach the done synchroniser in the
+    // same edge as the reset itself.
+    reg  request_pending;
+    wire request_lost;
+
+    always @(posedge ring_clk) begin
+        if (!rst_n) begin
+            request_pending <= 1'b0;
+        end else begin
+            request_pending <= commit_pending | commit_accept | snapshot_pending | snapshot_accept;
+        end
+    end
+
+    assign request_lost = ~core_reset_n & request_pending;
+
     always @(posedge ring_clk) begin
         if (!rst_n) begin
             commit_dropped <= 1'b0;
@@ -154,7 +172,7 @@ module enc_ring_node #(
             end else if (status_clear & data[4]) begin
                 snapshot_dropped <= 1'b0;
             end
-            if ((commit_write | snapshot_write) & ~core_reset_n) begin
+            if (((commit_write | snapshot_write) & ~core_reset_n) | request_lost) begin
                 refused <= 1'b1;
             end else if (status_clear & data[5]) begin
                 refused <= 1'b0;
@@ -162,7 +180,7 @@ module enc_ring_node #(
         end
     end
 
-    assign status = {26'd0, refused, snapshot_dropped, commit_dropped, ~core_reset_n, snapshot_pending, commit_pending};
+    assign status = {26'd0, refused | request_lost, snapshot_dropped, commit_dropped, ~core_reset_n, snapshot_pending, commit_pending};
 
     // STAGING WORDS AND HOLD REGISTER
     // Ring reset opens every gate here and loads zeros, so the hold register copies the cleared staging words.
@@ -241,7 +259,13 @@ module enc_ring_node #(
     end
 
     // READ DATA
-    reg [31:0] read_value;
+    // The snapshot words change only at a capture, which snapshot_pending covers, and at their
+    // clear in a core reset, which the core side starts only once core_reset_n has fallen here.
+    // A counter read in either window reads 0, so the crossing is never sampled while it moves.
+    reg  [31:0] read_value;
+    wire        count_stable;
+
+    assign count_stable = core_reset_n & ~snapshot_pending;
 
     always @(*) begin
         if (address == ADDRESS_ID) begin
@@ -253,7 +277,7 @@ module enc_ring_node #(
         end else if (address[15:3] == ADDRESS_STAGE[15:3]) begin
             read_value = staging[address[2:0]*32 +: 32];
         end else if (address[15:6] == ADDRESS_COUNTER[15:6]) begin
-            read_value = address[0] ? count_word[63:32] : count_word[31:0];
+            read_value = ~count_stable ? 32'd0 : address[0] ? count_word[63:32] : count_word[31:0];
         end else begin
             read_value = 32'd0;
         end

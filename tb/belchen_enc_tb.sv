@@ -1534,6 +1534,75 @@ module belchen_enc_tb;
     end
   endtask
 
+  // WATCHED RING SLOTS
+  localparam int WATCH = 28;                            // consecutive ring slots watched
+
+  longint watch_message [WATCH];
+
+  function automatic logic [31:0] watch_reply(input int i);
+    return message_reply[watch_message[i] % MESSAGES][31:0];
+  endfunction
+
+  // Counter reads sit in the odd slots and STATUS reads in the even ones, or a SNAPSHOT write in slot 0.
+  // A counter read gives 0 next to a STATUS read with snapshot_pending or core_reset and only there, 0 between
+  // two such reads and after core_reset was seen, and otherwise exactly the expected word.
+  function automatic void counter_reads_check(input logic [31:0] expected, input bit request_first, input string what);
+    logic [31:0] status_before, status_after, data;
+    bit held_before, held_after, reset_seen;
+    int zeros, values;
+    string problem, trace;
+    reset_seen = 1'b0;
+    zeros = 0;
+    values = 0;
+    problem = "";
+    trace = "";
+    for (int i = 0; i < WATCH; i++)
+      trace = {trace, (i % 2 == 1) ? $sformatf(" %0x", watch_reply(i)) : (i == 0 && request_first) ? " W" : $sformatf(" [%02x]", watch_reply(i) & 32'h3f)};
+    for (int i = 1; i + 1 < WATCH; i += 2) begin
+      status_before = (i == 1 && request_first) ? 32'h2 : watch_reply(i - 1);
+      status_after = watch_reply(i + 1);
+      data = watch_reply(i);
+      if (status_before[2]) reset_seen = 1'b1;
+      held_before = status_before[1] || status_before[2];
+      held_after = status_after[1] || status_after[2];
+      if (data == 32'd0) zeros++;
+      if (data == expected) values++;
+      if (problem != "") continue;
+      if (data != 32'd0 && reset_seen)
+        problem = $sformatf("slot %0d reads %08x after core_reset was seen", i, data);
+      else if (data == 32'd0 && !reset_seen && !held_before && !held_after)
+        problem = $sformatf("slot %0d reads 0 with snapshot_pending and core_reset clear on both sides", i);
+      else if (data != 32'd0 && i == 1 && request_first)
+        problem = $sformatf("slot 1, right after the SNAPSHOT write, reads %08x", data);
+      else if (data != 32'd0 && held_before && held_after)
+        problem = $sformatf("slot %0d reads %08x between two STATUS reads with snapshot_pending or core_reset set", i, data);
+      else if (data != 32'd0 && data != expected)
+        problem = $sformatf("slot %0d reads %08x, neither 0 nor the snapshot word %08x", i, data, expected);
+    end
+    if (problem != "") fail($sformatf("counter reads %s: %s (slots%s)", what, problem, trace));
+    else $display("counter reads %s: %0d zero, %0d of %08x (slots%s)", what, zeros, values, expected, trace);
+    if (values == 0) fail($sformatf("bench: counter reads %s never gave the snapshot word", what));
+  endfunction
+
+  // Counter reads between STATUS reads from the slot after a SNAPSHOT write.
+  task automatic snapshot_reads(input int word);
+    logic [31:0] old_word, new_word;
+    longint first, seen_at;
+    wait_status_low(1, seen_at);
+    reg_read(REG_COUNTER + 16'(word), old_word);
+    first = ring_cycle + 4;
+    watch_message[0] = ring_post(2'd1, REG_SNAPSHOT, 32'h0, first);
+    for (int i = 1; i < WATCH; i++)
+      watch_message[i] = ring_post(2'd2, (i % 2 == 1) ? REG_COUNTER + 16'(word) : REG_STATUS, 32'h0, first + i);
+    ring_wait(watch_message[WATCH - 1]);
+    if (message_ring_cycle[watch_message[0] % MESSAGES] != first) fail("bench: SNAPSHOT not sent in its planned ring cycle");
+    wait_status_low(1, seen_at);
+    reg_read(REG_COUNTER + 16'(word), new_word);
+    if (old_word == 32'd0 || new_word == old_word)
+      fail($sformatf("bench: counter word %0d reads %08x before and %08x after the snapshot, so the reads cannot tell them apart", word, old_word, new_word));
+    counter_reads_check(new_word, 1'b1, $sformatf("of word %0d after a SNAPSHOT write", word));
+  endtask
+
   // SERVICE PROCESS
   // Commits and snapshots run in one process, so that their long bodies are built once.
   int service_op;
@@ -1931,6 +2000,14 @@ module belchen_enc_tb;
 
     snapshot_check("during traffic");
 
+    // counter reads while a snapshot is pending
+    for (int i = 0; i < 20; i++) begin
+      void'(send(2, i, 400, 1, 2));
+      void'(send(5, i, 400, 2, 2));
+    end
+    snapshot_reads(8 * 2 + 2);
+    snapshot_reads(8 * 5 + 6);
+
     // per-port tables: one index, two contents
     ta = make_template(0, 0, 0, rand64());
     tb = make_template(1, 1, 0, rand64());
@@ -2090,7 +2167,7 @@ module belchen_enc_tb;
     commit_finish();
     for (int p = 0; p < port_count; p++) void'(send(p, p + 3, 150, 24, 0));
 
-    // a second snapshot request is dropped, and a counter read meanwhile gives either value
+    // a second snapshot request is dropped, and a counter read meanwhile gives 0
     for (int p = 0; p < port_count; p++)
       for (int i = 0; i < 20; i++) void'(send(p, i % KINDS, random_range(60, 300), 22, 0));
     snapshot_check("before the double request");
@@ -2106,8 +2183,8 @@ module belchen_enc_tb;
     reg_write(REG_CLEAR, 32'h10);
     reg_expect(REG_STATUS, 32'h00, 32'h3f, "snapshot_dropped cleared");
     reg_read(REG_COUNTER + 16'd0, new_value);
-    if (data != old_value && data != new_value)
-      fail($sformatf("counter read while a snapshot was pending gave %0d, neither the old %0d nor the new %0d", data, old_value, new_value));
+    if (data !== 32'd0)
+      fail($sformatf("counter read while a snapshot was pending gave %0d, expected 0 (old %0d, new %0d)", data, old_value, new_value));
     snapshot_check("after the double request");
 
     // a commit with port mask 0 completes and writes nothing
@@ -2286,12 +2363,216 @@ module belchen_enc_tb;
     wait_cycles(200);
     all_auto(1'b0);
     wait_quiet(3000);
+    core_reset_requests();
     snapshot_check("end of run");
   endtask
 
   // A commit of the staging words to template index half 0, expected to be refused.
   task automatic commit_refused(input int index);
     reg_write(REG_COMMIT, {8'd0, 8'hff, 6'd0, 2'd0, 8'(index)});
+  endtask
+
+  // REQUESTS AND COUNTER READS ACROSS A CORE RESET
+  localparam int TEMPLATE_MET = 9;                      // template under the commit that meets a core reset
+
+  logic probe_on;
+  logic [95:0] probe_old;
+  logic [95:0] probe_new;
+  logic [2:0] probe_kinds [PORTS];                      // MACs seen on TEMPLATE_MET: bit 0 old, 1 new, 2 neither
+
+  always @(negedge clk) begin
+    logic [95:0] mac;
+    if (probe_on)
+      for (int p = 0; p < port_count; p++)
+        if (out_valid[p] && out_ready[p] && out_start[p] && out_tunnel[8*p +: 8] == 8'(TEMPLATE_MET)) begin
+          mac = out_data[256*p +: 96];
+          probe_kinds[p] = probe_kinds[p] | ((mac == probe_old) ? 3'b001 : (mac == probe_new) ? 3'b010 : 3'b100);
+        end
+  end
+
+  function automatic real ring_edge_ns(input longint k);
+    return 1.37 + real'(k - 1) * 5.0;
+  endfunction
+
+  longint core_fall_edge;                               // first ring edge that samples rst_n low
+
+  // rst_n falls at at_ns and is released as core_reset_pulse releases it, at least 32 clk cycles later.
+  // A fall on a clk edge would race the bench's own sampling of rst_n, so it is moved 0.1 ns.
+  task automatic core_reset_at(input real at_ns);
+    real phase;
+    phase = at_ns - period_ns * $floor(at_ns / period_ns);
+    if (phase < 0.05 || phase > period_ns - 0.05) at_ns = at_ns + 0.1;
+    #(at_ns - $realtime);
+    rst_n = 1'b0;
+    core_fall_edge = ring_cycle + 1;
+    repeat (33) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+  endtask
+
+  // A commit of template half 0 or a snapshot sampled at ring edge E, with rst_n falling lead ns before E
+  // (after E for a negative lead), and STATUS read in every ring slot after it.
+  task automatic request_meets_reset(input bit snapshot, input real lead);
+    logic [511:0] fresh;
+    logic [31:0] value, pending, expect_value;
+    longint first, request, seen_at, fell_at;
+    int last [PORTS];
+    bit fell, seen;
+    logic [7:0] written;
+    string what, problem, trace;
+    what = $sformatf("%0s with rst_n falling %0.1f ns %0s its ring edge", snapshot ? "snapshot" : "commit", (lead < 0.0) ? -lead : lead,
+                     (lead < 0.0) ? "after" : "before");
+    pending = snapshot ? 32'h02 : 32'h01;
+
+    // no request pending, sticky bits clear
+    if (snapshot) snapshot_check("before a snapshot meets a core reset");
+    commit_finish();
+    wait_status_low(1, seen_at);
+    reg_write(REG_CLEAR, 32'h38);
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "STATUS before a request meets a core reset");
+    if (!snapshot) begin
+      fresh = make_template(0, 1, 1, rand64());
+      stage_write(fresh[255:0], 8);
+      probe_new = fresh[95:0];
+    end
+
+    // request, STATUS reads and reset
+    first = ring_cycle + 4;
+    request = ring_post(2'd1, snapshot ? REG_SNAPSHOT : REG_COMMIT, snapshot ? 32'h0 : {8'd0, 8'hff, 6'd0, 2'd0, 8'(TEMPLATE_MET)}, first);
+    for (int i = 0; i < WATCH; i++) watch_message[i] = ring_post(2'd2, REG_STATUS, 32'h0, first + 1 + i);
+    fork
+      core_reset_at(ring_edge_ns(first + 1) - lead);
+      begin
+        while (!message_sent[request % MESSAGES]) @(posedge ring_clk);
+        if (!snapshot)
+          for (int p = 0; p < port_count; p++) shadow_push(p, part_of(0, TEMPLATE_MET), fresh[255:0], message_clk_cycle[request % MESSAGES] - 2);
+        ring_wait(watch_message[WATCH - 1]);
+      end
+    join
+    if (message_ring_cycle[request % MESSAGES] != first) fail("bench: request not sent in its planned ring cycle");
+
+    // Each read shows the request pending, or done (fell), until core_reset is seen. From then on refused
+    // stands unless the request was seen done first; the first read with core_reset may still show it pending.
+    fell = 1'b0;
+    seen = 1'b0;
+    fell_at = -1;
+    problem = "";
+    trace = "";
+    for (int i = 0; i < WATCH; i++) begin
+      value = watch_reply(i) & 32'h3f;
+      trace = {trace, $sformatf(" %02x", value)};
+      if (problem != "") continue;
+      if (!seen && !value[2]) begin
+        if (value == 32'h00 && !fell) begin
+          fell = 1'b1;
+          fell_at = message_reply_cycle[watch_message[i] % MESSAGES];
+        end else if (value != (fell ? 32'h00 : pending)) begin
+          problem = $sformatf("slot %0d reads %02x before core_reset", i + 1, value);
+        end
+      end else if (!seen) begin
+        seen = 1'b1;
+        if (fell ? value != 32'h04 : !(value == 32'h24 || value == (32'h04 | pending) || value == (32'h24 | pending)))
+          problem = $sformatf("slot %0d reads %02x as core_reset is first seen", i + 1, value);
+      end else begin
+        expect_value = (fell ? 32'h00 : 32'h20) | (value[2] ? 32'h04 : 32'h00);
+        if (value != expect_value) problem = $sformatf("slot %0d reads %02x, expected %02x", i + 1, value, expect_value);
+      end
+    end
+    if (problem != "") fail($sformatf("%s: STATUS %s (slots after the request%s)", what, problem, trace));
+    if (!seen) fail($sformatf("bench: %s: core_reset not seen in %0d ring slots", what, WATCH));
+    if (!snapshot && fell)
+      for (int p = 0; p < port_count; p++) table_done[p][part_of(0, TEMPLATE_MET)][table_versions[p][part_of(0, TEMPLATE_MET)] - 1] = fell_at;
+
+    // status after the reset
+    while (core_e0 < 0 || clk_cycle < core_e0 + 5) @(posedge clk);
+    wait_status_low(2, seen_at);
+    reg_expect(REG_STATUS, fell ? 32'h00 : 32'h20, 32'h3f, $sformatf("%s, after the reset", what));
+    reg_write(REG_CLEAR, 32'h20);
+
+    // snapshot words cleared by the reset
+    if (snapshot) begin
+      for (int k = 0; k < 4; k++) reg_expect(REG_COUNTER + 16'(18 * k), 32'h0, '1, $sformatf("%s, counter word after the reset", what));
+      $display("%s: STATUS%s", what, trace);
+      return;
+    end
+
+    // each port holds the old or the new half
+    for (int p = 0; p < port_count; p++) probe_kinds[p] = 3'b000;
+    probe_on = 1'b1;
+    for (int p = 0; p < port_count; p++) begin
+      void'(send(p, p, 100, TEMPLATE_MET, 1));
+      last[p] = send(p, p + 8, 70, TEMPLATE_MET, 1);
+    end
+    for (int p = 0; p < port_count; p++) wait_sent(last[p], 2000);
+    wait_cycles(latency + 8);
+    probe_on = 1'b0;
+    written = '0;
+    for (int p = 0; p < port_count; p++) begin
+      written[p] = probe_kinds[p] == 3'b010;
+      if (probe_kinds[p] != 3'b001 && probe_kinds[p] != 3'b010)
+        fail($sformatf("%s: port %0d shows template %0d with MACs of kinds %03b (bit 0 old, 1 new, 2 neither)", what, p, TEMPLATE_MET, probe_kinds[p]));
+      if (fell && !written[p]) fail($sformatf("%s: commit seen done before the reset, but port %0d kept the old half", what, p));
+    end
+    $display("%s: STATUS%s, half 0 written on ports %08b", what, trace, written);
+
+    // the repeated commit uses the kept staging words
+    commit(8'hff, 0, TEMPLATE_MET, fresh[255:0]);
+    commit_finish();
+    for (int p = 0; p < port_count; p++) void'(send(p, p + 4, 90, TEMPLATE_MET, 1));
+    probe_old = fresh[95:0];
+  endtask
+
+  // Counter reads between STATUS reads across a core reset with no request pending, rst_n falling lead ns
+  // before the ring edge that samples STATUS in slot 6.
+  task automatic counters_meet_reset(input int word, input real lead);
+    logic [31:0] old_word;
+    longint first, seen_at;
+    string what;
+    what = $sformatf("of word %0d across a core reset %0.1f ns before a ring edge", word, lead);
+    snapshot_check("before counter reads across a core reset");
+    reg_write(REG_CLEAR, 32'h38);
+    wait_cycles(60);
+    reg_read(REG_COUNTER + 16'(word), old_word);
+    if (old_word == 32'd0) fail($sformatf("bench: counter word %0d reads 0 before the reset", word));
+    first = ring_cycle + 4;
+    for (int i = 0; i < WATCH; i++)
+      watch_message[i] = ring_post(2'd2, (i % 2 == 1) ? REG_COUNTER + 16'(word) : REG_STATUS, 32'h0, first + i);
+    fork
+      core_reset_at(ring_edge_ns(first + 7) - lead);
+      ring_wait(watch_message[WATCH - 1]);
+    join
+    counter_reads_check(old_word, 1'b0, what);
+
+    // rst_n is first sampled low at core_fall_edge, so a read sampled at that edge or earlier still gets the old snapshot.
+    for (int i = 1; i < WATCH && first + 1 + i <= core_fall_edge; i += 2)
+      if (watch_reply(i) != old_word)
+        fail($sformatf("counter reads %s: slot %0d, sampled at ring edge %0d with rst_n first sampled low at %0d, reads %08x, expected %08x",
+                       what, i, first + 1 + i, core_fall_edge, watch_reply(i), old_word));
+    while (core_e0 < 0 || clk_cycle < core_e0 + 5) @(posedge clk);
+    wait_status_low(2, seen_at);
+    reg_expect(REG_STATUS, 32'h00, 32'h3f, "STATUS after a core reset with no request");
+    reg_expect(REG_COUNTER + 16'(word), 32'h0, '1, "counter word after a core reset");
+  endtask
+
+  // Commits and snapshots sampled in the first two ring cycles after rst_n falls, or shortly before it.
+  task automatic core_reset_requests();
+    real commit_leads [11];
+    real snapshot_leads [7];
+    logic [511:0] t9;
+    commit_leads = '{0.6, 1.7, 2.9, 4.1, 4.9, 6.3, 8.8, -0.9, -2.7, -4.6, -7.9};
+    snapshot_leads = '{0.6, 2.6, 4.4, 7.0, -1.1, -3.6, -6.4};
+    t9 = make_template(0, 1, 1, rand64());
+    write_template(8'hff, TEMPLATE_MET, t9);
+    commit_finish();
+    probe_old = t9[95:0];
+    auto_ntunnels = 3;
+    auto_tunnels[2] = TEMPLATE_MET;
+    all_auto(1'b1);
+    for (int i = 0; i < 6; i++) counters_meet_reset(8 * i + 2 * (i % 4), 0.7 + 1.7 * real'(i));
+    for (int i = 0; i < 11; i++) request_meets_reset(1'b0, commit_leads[i]);
+    for (int i = 0; i < 7; i++) request_meets_reset(1'b1, snapshot_leads[i]);
+    all_auto(1'b0);
+    wait_quiet(3000);
   endtask
 
   // RING RESET
@@ -2636,6 +2917,7 @@ module belchen_enc_tb;
     core_first = 1'b1;
     core_pin = 1'b1;
     checking = 1'b0;
+    probe_on = 1'b0;
     next_ring_valid = 1'b0;
     next_ring_data = '0;
     ring_in_valid = 1'b0;
