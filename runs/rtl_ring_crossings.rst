@@ -50,6 +50,44 @@ Results
 =======
 
 Verilator bench (the twelve runs of ``design.json``, an unoptimised build) on the fixed RTL: every run passes, ``reset_core`` included.
-Top synthesis: 14,770 flip-flops (14,767 before; the synchroniser's two stages and ``snapshot_clear``).
+Top synthesis (``make synth-belchen_enc``): 38,893 cells, 14,771 flip-flops (14,767 before: the synchroniser's two stages, ``snapshot_clear`` and the ring node's pending flag of the cycle before).
 ``make xcheck-top-rtl`` passes.
 The top has not yet been laid out with this RTL.
+
+Bench, coverage and mutants
+===========================
+
+``make bench-belchen_enc SIGNOFF_ARGS="-j 4"`` on the fixed RTL with the bench of the commit that adds this section:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 384 s
+   PASS  coverage     3 of 3 items passed, 406 s
+   PASS  mutants      2 of 2 items passed, 909 s
+   figures: bench_line_rate_gbps=270.51 bench_latency_cycles=14 bench_delay_depth=11
+
+The runs took 50 s together beside the partition's build (the sign-off notes that over 40 s slows its gate and mutant runs).
+The new RTL moved the draw: 27 of 30 caught over all modules, 19 of 20 in control logic.
+With the bench of ``b3751ba`` the draw had a fourth survivor, mutant 29 (``status_clear`` without its ``write`` term, so that any message at the ``CLEAR`` address to this node clears the sticky bits).
+The ``collide`` run now sends a read, a write to another node and the two other ops to ``CLEAR`` with every bit set while ``commit_dropped`` is set, and checks that the bit stays; on a copy of the RTL with that mutant made by hand the run fails (``register 0001 (commit_dropped kept by messages other than a write to this node) reads 00000000, expected 00000008``), and on the real RTL all sixteen items pass.
+
+The survivors left, each with the reason that no port-level test reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason
+   * - 8 (all)
+     - the writer's load history reset stuck, so the history stays 0
+     - the strobe comes one cycle after the broadcast load instead of three; only the multicycle margin changes, which zero-delay simulation does not see (the class of B1's top 9)
+   * - 20 (all)
+     - port 4's pipeline enable (``advance | ~rst_n``) without its ``~rst_n`` term
+     - from the second cycle of the partition's reset on, the output slice after it has room (reset to 1) and drives the partition's ``out_ready``, and so ``advance``, high, so the term differs only in the reset's first cycle; no output was found that this changes, and no test here reaches one
+   * - 25 (all)
+     - bit 5 of a plain header's constant byte inverted
+     - the byte is past the longest plain header (114 bytes), so it never reaches ``out_data`` (the class of B1's top 26)
+   * - 90 (control)
+     - an option macro's chip enable high in every cycle outside test mode
+     - idle reads, whose data no staging register loads (B1's top 90)

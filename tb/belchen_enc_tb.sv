@@ -2146,6 +2146,14 @@ module belchen_enc_tb;
     commit_finish();
     reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped after a second commit");
     reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped stays set");
+    // only a write to this node clears: a read, a write to another node and
+    // the other two ops at the CLEAR address, each with every bit set, keep it
+    s1 = ring_post(2'd2, REG_CLEAR, 32'h3f, 0);
+    s1 = ring_post(2'd1, REG_CLEAR, 32'h3f, 0, (NODE_ID + 1) % 64);
+    s1 = ring_post(2'd3, REG_CLEAR, 32'h3f, 0);
+    s2 = ring_post(2'd0, REG_CLEAR, 32'h3f, 0);
+    ring_wait(s2);
+    reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped kept by messages other than a write to this node");
     reg_write(REG_CLEAR, 32'h37);
     reg_expect(REG_STATUS, 32'h08, 32'h3f, "commit_dropped kept by a clear of other bits");
     reg_write(REG_CLEAR, 32'h08);
