@@ -580,3 +580,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 69,708
      - 10,272.7
+   * - R11 (enc_port_route7.rst)
+     - bb3a41c
+     - enc_port (built again from the committed files on a slower machine; first step of the top's layout with the RTL of b3751ba)
+     - 5_3_hold (5_4_fix's route unfinished at hand-in); every figure equals R10's
+     - +11.9 (5_3_hold)
+     - 0
+     - -2.5 (5_3_hold, before the last repair stage)
+     - 0
+     - 0 router violations (5_route, 5_2_repair, 5_3_hold)
+     - 
+     - 
