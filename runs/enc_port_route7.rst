@@ -61,9 +61,41 @@ It ran on the flow's own example block (``gcd`` of the ASAP7 platform, built to 
 The second call read the wires of the first, went on from them, and ended with no violation (its fourth pass, a guide-tile pass, cleared the 49 that the first three left).
 So the top's route can be cut into stages that each write a database and fit a session; whether the second piece is as short at the top's size was not tried.
 
-State at hand-in
-================
+Last repair stage, finish and views
+===================================
 
-R11 reached the last repair stage (``5_4_fix``): its round had changed the same 48 cells as R10's, and its detailed route was running when the work was handed in, which ends it.
-The build folder holds the partition's databases up to ``5_3_hold.odb``; if it is kept, ``make back_end-enc_port`` goes on from there (the last repair stage, about 2 hours here, then fill, GDS and views), and the top's layout with the RTL of ``b3751ba`` can start.
-No sign-off run was made on R11; R10's SIGNOFF PASS stands for the partition, whose flow and netlist are unchanged.
+In the next session, with the build folder kept, ``make back_end-enc_port NUM_THREADS=7 BACK_END_NUM_THREADS=14`` (nice 5, flow of ``9064747``, whose partition flow equals ``bb3a41c``'s) went on from ``5_3_hold.odb``: the stamps of the earlier stages matched by content, so the last repair stage ran again from its start, then the finish, the GDS and the views.
+
+.. code-block:: text
+
+   stage 5_4_fix_initial setup WNS 11.9 ps TNS 0.0 ps hold WNS -3.1 ps
+   stage 5_4_fix_allowance setup WNS 11.9 ps TNS 0.0 ps hold WNS -15.1 ps
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+   ECO round: 48 cells changed, 0 clock nets touched; 31898 nets lose their wires, 1395 clock nets keep them
+   violations after each pass: 14284 2042 1561 74 9 9 0
+   [INFO DRT-0267] cpu time = 23:15:09, elapsed time = 01:48:59, memory = 17099.40 (MB), peak = 21405.32 (MB)
+   stage 5_4_fix setup WNS 11.7 ps TNS 0.0 ps hold WNS 3.4 ps
+   stage 6_final setup WNS 11.7 ps TNS 0.0 ps hold WNS 2.1 ps
+   cells 31828 area 4916.3 um2
+   view_limits: max_transition 320 on 583 input pins and buses of build/enc_port/views/enc_port_SS.lib (TT and FF the same)
+
+Every figure equals R10's, the violation counts of the last detailed route among them; the route took 1 h 49 min against R10's 55 minutes (1.98 times).
+So R11 ends where R10 ended, and the top's floorplan can read its views (``build/enc_port/views``).
+No sign-off run was made on R11; R10's SIGNOFF PASS stands for the partition, whose flow, netlist and stage figures are R10's.
+
+E7: the late kit ECO on R11, not ended
+======================================
+
+``make eco-enc_port views-eco-enc_port NUM_THREADS=6 BACK_END_NUM_THREADS=6`` (nice 19, flow of ``fc6480b``, whose partition ECO flow equals E6's) started on R11's final database beside the top's stages of T10 (``runs/belchen_enc_route12.rst``):
+
+.. code-block:: text
+
+   late kit: 0 banned instances in the frozen database
+   stage 7_eco_initial   setup WNS -14.1 ps TNS -37.9 ps hold WNS 6.0 ps
+   stage 7_eco_allowance setup WNS -14.1 ps TNS -37.9 ps hold WNS -4.8 ps
+   ECO round: 38 cells changed, 0 clock nets touched; 31946 nets lose their wires, 1395 clock nets keep them
+   violations after each pass: 14158 2021 (third pass at 60%, 1600 violations, when it was ended)
+
+Up to where it was ended its figures equal E5's and E6's.
+Once the top's detailed route took 14 threads, the ECO at nice 19 got little of the machine and could not end inside the session, so it was ended during its third pass to leave the cores to the top's route; it writes no resume database, and its next run starts again from R11's final database.
+E5's SIGNOFF PASS stays the ECO version's sign-off.

@@ -583,11 +583,22 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - R11 (enc_port_route7.rst)
      - bb3a41c
      - enc_port (built again from the committed files on a slower machine; first step of the top's layout with the RTL of b3751ba)
-     - 5_3_hold (5_4_fix's route unfinished at hand-in); every figure equals R10's
-     - +11.9 (5_3_hold)
+     - 6_final and views (5_4_fix to the views in the next session, flow of 9064747); every figure equals R10's; no sign-off run
+     - +11.7 (6_final)
      - 0
-     - -2.5 (5_3_hold, before the last repair stage)
+     - +2.1 (6_final)
      - 0
-     - 0 router violations (5_route, 5_2_repair, 5_3_hold)
+     - 0 router violations (each of the four routes)
+     - 31,828
+     - 4,916.3
+   * - T10 (belchen_enc_route12.rst)
+     - fc6480b
+     - belchen_enc (first layout of the RTL of b3751ba, on R11's views; detailed route with a resume folder)
+     - global route; detailed route in its second pass at hand-in (39,696 violations after the first)
+     - +4.9 (global route)
+     - 0
+     - -67.5 (global route, 2 endpoints)
+     - 0
      - 
-     - 
+     - 68,448
+     - 10,173.5
