@@ -100,11 +100,11 @@ Detailed route
 
 The first pass ended with 39,696 violations (T9: 42,704) in 1 h 32 min, against T9's 53 minutes on the earlier machine (1.74 times), with a peak of 19.3 GB; its database was written to the resume folder (``call_1/drt_iter0.odb``, 183 MB) as the pass ended.
 The second and third passes ended with 8,451 and 5,797 violations (T9: 8,770 and 6,020) in 2 h 06 min and 59 min (T9: 78 and 45 minutes; 1.62 and 1.30 times), and each pass's database was written to the resume folder as it ended (``drt_iter1.odb``, ``drt_iter2.odb``).
-The counts follow T9's closely. At T9's pass times and these ratios the whole route takes about 7 hours here, an estimate.
+The fourth pass ended with 630 violations (T9: 379) at 5 h 15 min from the router's start, its database written as ``drt_iter3.odb``. The counts follow T9's closely. At T9's pass times and these ratios the whole route takes about 7 hours here, an estimate.
 
 State at hand-in
 ================
 
-The detailed route was in its fourth pass when this record was written, 4 h 41 min after it started.
-The build folder holds T10's databases to global route and the first three passes' databases in the resume folder; if it is kept, ``make route-belchen_enc TOP_NUM_THREADS=14`` runs the stage again with the same stamp and goes on from the newest pass database that opens, and the stage's log names it.
+The detailed route was in its fifth pass when this record was written, 5 h 20 min after it started.
+The build folder holds T10's databases to global route and the first four passes' databases in the resume folder; if it is kept, ``make route-belchen_enc TOP_NUM_THREADS=14`` runs the stage again with the same stamp and goes on from the newest pass database that opens, and the stage's log names it.
 The routed repair stage, the last repair stage, the finish, the views, the late kit ECO and the whole sign-off run of T10 have not run.

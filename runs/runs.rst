@@ -594,7 +594,7 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - T10 (belchen_enc_route12.rst)
      - fc6480b
      - belchen_enc (first layout of the RTL of b3751ba, on R11's views; detailed route with a resume folder)
-     - global route; detailed route in its fourth pass at hand-in (39,696, 8,451 and 5,797 violations after the first three)
+     - global route; detailed route in its fifth pass at hand-in (39,696, 8,451, 5,797 and 630 violations after the first four)
      - +4.9 (global route)
      - 0
      - -67.5 (global route, 2 endpoints)

@@ -15,7 +15,7 @@ R9 rebuilt the partition from its floorplan with `test_mode` freed for every ele
 The top level is not signed off.
 Its RTL changed after its last layout: commit `b3751ba` mends two faults at the ring node's crossings with the core domain (a commit or snapshot that a core reset ends now sets `refused`, and a counter read never samples snapshot registers that can change under it), with its failing cases in `runs/rtl_ring_crossings.rst`; the partition's synthesised netlist is unchanged by it. Every top figure in the table, and every top run from T1 to T9, is of the RTL before that commit; T10 is the first layout of the current RTL, and the top is not yet signed off with it.
 Laying it out started with the partition, whose views the top's floorplan reads: the machine was replaced and the build folder with it, so R11 (`runs/enc_port_route7.rst`) built the partition again from the committed files and ended, over two sessions, with every stage figure equal to R10's, down to the violation counts of its four detailed routes; R10's sign-off stands for it, since its flow, netlist and figures are R10's. This machine's detailed router is 1.7 to 2.4 times slower than R10's, so the top's detailed route (4 h 18 min in T9) outlasts a working session here; its detailed route and routed rounds therefore keep the database after each of the router's passes in a resume folder, and a stopped stage goes on from the newest one (`flow/belchen_enc/resume.tcl`, shown on the platform's gcd example by `make resume-test`).
-The top's latest run is T10 (`runs/belchen_enc_route12.rst`), the first layout of the RTL of `b3751ba`, on R11's views, with the flow of `fc6480b`. At global route it reads setup +4.9 ps with no negative slack, hold -67.5 ps at SS on one scan hop from the south strip to the writer in the north strip (and one more endpoint), 44 pins over the slew limit, and no overflow, on estimates; the sign-off's crossings check passes on its placed netlist (9 of 9 items, the new core reset synchroniser among them). Its detailed route ended its first three passes with 39,696, 8,451 and 5,797 violations in 4 h 37 min (T9: 42,704, 8,770 and 6,020 in 2 h 56 min on the earlier machine), each pass's database kept, and was in its fourth at hand-in; if the build folder is kept, `make route-belchen_enc TOP_NUM_THREADS=14` goes on from the newest pass in its resume folder (the whole route takes about 7 hours here, an estimate). The routed repair stage, the last repair stage, the finish, the views, the late kit ECO and the whole sign-off run of the current RTL have not run.
+The top's latest run is T10 (`runs/belchen_enc_route12.rst`), the first layout of the RTL of `b3751ba`, on R11's views, with the flow of `fc6480b`. At global route it reads setup +4.9 ps with no negative slack, hold -67.5 ps at SS on one scan hop from the south strip to the writer in the north strip (and one more endpoint), 44 pins over the slew limit, and no overflow, on estimates; the sign-off's crossings check passes on its placed netlist (9 of 9 items, the new core reset synchroniser among them). Its detailed route ended its first four passes with 39,696, 8,451, 5,797 and 630 violations in 5 h 15 min (T9: 42,704, 8,770, 6,020 and 379), each pass's database kept, and was in its fifth at hand-in; if the build folder is kept, `make route-belchen_enc TOP_NUM_THREADS=14` goes on from the newest pass in its resume folder (the whole route takes about 7 hours here, an estimate). The routed repair stage, the last repair stage, the finish, the views, the late kit ECO and the whole sign-off run of the current RTL have not run.
 T9 (`runs/belchen_enc_route11.rst`), the last run of the earlier RTL: the top built again from the committed files on a new machine, on R10's views, to global route. Placement and the tree stage repeat T8's figures exactly; the global route stage now repairs setup to 25 ps, and ends at setup +0.6 ps with no negative slack and hold -6.8 ps on one endpoint, on estimates, with no overflow (T8: -14.8 ps and -7.9 ps). Its detailed route then ran (4 h 18 min, no router violation left): on its extraction setup is -39.5 ps inside `u_counters3`, hold -22.7 ps on 6 endpoints and 303 pins over the slew limit, for the routed repair stage, which has not run. The last repair stage now runs its round only where the routed repair stage's extraction misses a limit (commit `7c04f84`), so that it does not route every signal net again when nothing fails. The partition's ECO ran again on R10 (E6, R10 record) and equals E5 figure for figure; its whole sign-off run was stopped unfinished, so E5's SIGNOFF PASS stands.
 T8 (`runs/belchen_enc_route10.rst`) had run the top from global placement with the partition views that carry the slew limit on their inputs, the `cfg_free` buffers placed with the design, a hold repair called again while it adds cells, and a full global route after the global route stage's repair; at global route it found 4 partition input pins over the slew limit (worst 352 ps) where T7 had 1,662. Its detailed route was ended within its first hour by the machine's stop, which took the build folder with it.
 Its latest complete run is T7 (`runs/belchen_enc_route9.rst`): a last repair stage on T6's routed repair stage (`5_3_fix`, `flow/belchen_enc/fix.tcl`: the same round on T6's own extraction, with a buffer at each partition's `cfg_free` pin and no strip tap step; 84 cells changed), then the finish. `signoff run --only slack,electrical,clocks` on its database gives setup -3.7 ps at SS on 1 endpoint (inside `u_counters3`), hold passing in both modes at every corner, and 2 pins at 326.6 and 326.4 ps of slew against 320 ps; T6's two classes (`cfg_free` into the writer, -38.0 ps, and `out_ready[0]` into `u_out_slice0`, -12.5 ps) are gone. What is left is what the round's reroute of every signal net moves on paths that the stage did not change (at least 13.7 ps on that endpoint). The whole sign-off run of T7 has not run; the last whole run is T6's, whose figures are in `runs/signoff.csv`.
@@ -53,7 +53,7 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | ECO on the late kit, no banned cell | the frozen dont-use list already bans 189 of the 195 banned cells, and the flow never reads the other 6 (doc/eco.rst) | partition: SIGNOFF PASS on R9b, 0 banned instances, 34 cells and 3.9 um2 added; top not run | E5 |
 
 Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R9b, and built again from the committed files with the same figures in R10), and its late kit ECO, signed off (E5); the top's whole flow through routed repair, last repair stage, finish, GDS and views (T7), with every layout, function, structure and clock check of its last whole sign-off run passing (T6); the frozen hand-off set of both levels gathered (`make handoff-frozen`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
-Open (each with its figure in `signoff/pending`): the top's layout and whole sign-off run with the RTL of `b3751ba` (T10 reached its detailed route, which was in its fourth pass at hand-in (5,797 violations after the third); at global route setup +4.9 ps, hold -67.5 ps on estimates); the top's detailed route, routed repair stages and whole sign-off run with the limited views (T9, of the earlier RTL, reached detailed route: setup -39.5 ps, hold -22.7 ps, 303 slew pins on its extraction); the top's slack (one setup endpoint, -3.7 ps) and two pins' slew (326.6 ps against 320 ps) after its last repair stage (T7), and its whole sign-off run on T7; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
+Open (each with its figure in `signoff/pending`): the top's layout and whole sign-off run with the RTL of `b3751ba` (T10 reached its detailed route, which was in its fifth pass at hand-in (630 violations after the fourth); at global route setup +4.9 ps, hold -67.5 ps on estimates); the top's detailed route, routed repair stages and whole sign-off run with the limited views (T9, of the earlier RTL, reached detailed route: setup -39.5 ps, hold -22.7 ps, 303 slew pins on its extraction); the top's slack (one setup endpoint, -3.7 ps) and two pins' slew (326.6 ps against 320 ps) after its last repair stage (T7), and its whole sign-off run on T7; flat timing; the top's late kit ECO and its hand-off views; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
 
 ## Building
 
