@@ -108,3 +108,10 @@ State at hand-in
 The detailed route was in its fifth pass when this record was written, 5 h 20 min after it started.
 The build folder holds T10's databases to global route and the first four passes' databases in the resume folder; if it is kept, ``make route-belchen_enc TOP_NUM_THREADS=14`` runs the stage again with the same stamp and goes on from the newest pass database that opens, and the stage's log names it.
 The routed repair stage, the last repair stage, the finish, the views, the late kit ECO and the whole sign-off run of T10 have not run.
+
+End of T10
+==========
+
+Before the next session the machine was replaced, and the build folder with it: T10's databases, its resume folder and R11's views were lost, and its detailed route was never taken up again.
+T10 therefore ends in the fifth pass of its detailed route, with the figures above; its routed repair stages, finish, views and sign-off never ran.
+The next layout of the same RTL and flow starts with the partition built again (R12, ``runs/enc_port_route8.rst``), since the top's floorplan reads the partition's views.

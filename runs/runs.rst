@@ -594,7 +594,7 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - T10 (belchen_enc_route12.rst)
      - fc6480b
      - belchen_enc (first layout of the RTL of b3751ba, on R11's views; detailed route with a resume folder)
-     - global route; detailed route in its fifth pass at hand-in (39,696, 8,451, 5,797 and 630 violations after the first four)
+     - global route; detailed route ended in its fifth pass (39,696, 8,451, 5,797 and 630 violations after the first four) when the machine and its build folder were replaced
      - +4.9 (global route)
      - 0
      - -67.5 (global route, 2 endpoints)
@@ -602,3 +602,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 
      - 68,448
      - 10,173.5
+   * - R12 (enc_port_route8.rst)
+     - 29268ae
+     - enc_port (built again from the committed files on a new machine, for the top's next layout T11)
+     - 5_3_hold; last repair stage running at hand-in; every figure equals R10's and R11's
+     - +11.9 (5_3_hold)
+     - 0
+     - -2.5 (5_3_hold, for the last repair stage)
+     - 0
+     - 0 router violations (each of the three routes)
+     - 31,780
+     - 4,912.8
