@@ -55,9 +55,9 @@ The last repair stage (``5_4_fix``) was in its detailed route when this record w
 .. code-block:: text
 
    ECO round: 48 cells changed, 0 clock nets touched; 31898 nets lose their wires, 1395 clock nets keep them
-   [INFO DRT-0199]   Number of violations = 14284.
+   violations after each pass: 14284 2042 1561 74 (R11: 14284 2042 1561 74 9 9 0)
 
-Its first pass took 28 minutes and its second was at 80% after 29 more (R11's whole route took 1 h 49 min); at this pace the route ends close to the end of the session, too late for the finish and the views.
+Its first four passes took 28, 38, 30 and 14 minutes (1 h 51 min, where R11's whole route took 1 h 49 min) and equal R11's; the route was in its fifth pass at hand-in, too late in the session for the finish and the views.
 The finish, the GDS and the views (``make views-enc_port``) follow it, and only then can the top's next layout (T11) start its floorplan.
 If the build folder is kept, ``make back_end-enc_port NUM_THREADS=7 BACK_END_NUM_THREADS=14`` goes on from ``5_3_hold.odb``, whose stamp matches by content, as R11 did.
 No sign-off run was made on R12; R10's SIGNOFF PASS stands for the partition while R12's figures equal R10's.
