@@ -61,3 +61,10 @@ Its first four passes took 28, 38, 30 and 14 minutes (1 h 51 min, where R11's wh
 The finish, the GDS and the views (``make views-enc_port``) follow it, and only then can the top's next layout (T11) start its floorplan.
 If the build folder is kept, ``make back_end-enc_port NUM_THREADS=7 BACK_END_NUM_THREADS=14`` goes on from ``5_3_hold.odb``, whose stamp matches by content, as R11 did.
 No sign-off run was made on R12; R10's SIGNOFF PASS stands for the partition while R12's figures equal R10's.
+
+End of R12
+==========
+
+Before the next session the machine was replaced again, and the build folder with it: R12's databases, among them ``5_3_hold.odb`` and the last repair stage's route in its fifth pass, were lost.
+R12 therefore ends in the detailed route of its last repair stage; its finish, GDS and views never ran, and T11 never started.
+The next build of the partition is R13 (``runs/enc_port_route9.rst``).

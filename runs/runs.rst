@@ -605,7 +605,7 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - R12 (enc_port_route8.rst)
      - 29268ae
      - enc_port (built again from the committed files on a new machine, for the top's next layout T11)
-     - 5_3_hold; last repair stage running at hand-in; every figure equals R10's and R11's
+     - 5_3_hold; ended in the last repair stage's detailed route when the machine and its build folder were replaced; every figure equals R10's and R11's
      - +11.9 (5_3_hold)
      - 0
      - -2.5 (5_3_hold, for the last repair stage)
@@ -613,3 +613,14 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
      - 0 router violations (each of the three routes)
      - 31,780
      - 4,912.8
+   * - R13 (enc_port_route9.rst)
+     - 34be3f3
+     - enc_port (built again from the committed files on the next replaced machine, for the top's next layout T11)
+     - 5_route; routed repair stage running; every figure equals R10's, R11's and R12's
+     - +12.3 (5_route)
+     - 0
+     - -18.9 (5_route, for the repair stages)
+     - 0
+     - 0 router violations (5_route)
+     - 30,359
+     - 4,808.2
