@@ -19,6 +19,19 @@ Stages
    stage 5_1_grt_initial setup WNS 5.9 ps TNS 0.0 ps hold WNS -12.4 ps
    stage 5_1_grt setup WNS 9.4 ps TNS 0.0 ps hold WNS -20.3 ps
    stage 5_route setup WNS 12.3 ps TNS 0.0 ps hold WNS -18.9 ps
+   stage 5_2_repair_initial setup WNS 12.3 ps TNS 0.0 ps hold WNS -18.9 ps
+   [INFO RSZ-0038] Inserted 23 buffers in 17 nets.
+   [INFO RSZ-0032] Inserted 895 hold buffers.
+   stage 5_2_repair setup WNS 10.4 ps TNS 0.0 ps hold WNS 6.7 ps
+   stage 5_3_hold_initial setup WNS 10.4 ps TNS 0.0 ps hold WNS -1.0 ps
+   stage 5_3_hold_allowance setup WNS 10.4 ps TNS 0.0 ps hold WNS -11.9 ps
+   [INFO RSZ-0032] Inserted 314 hold buffers.
+   hold ECO: 503 cells changed, 1006 nets touched, 30888 signal nets lose their wires
+   stage 5_3_hold setup WNS 11.9 ps TNS 0.0 ps hold WNS -2.5 ps
+   cells 31780 area 4912.8 um2
+   stage 5_4_fix_initial setup WNS 11.9 ps TNS 0.0 ps hold WNS -3.1 ps
+   stage 5_4_fix_allowance setup WNS 11.9 ps TNS 0.0 ps hold WNS -15.1 ps
+   ECO round: 48 cells changed, 0 clock nets touched; 31898 nets lose their wires, 1395 clock nets keep them
 
 Detailed routes
 ===============
@@ -27,6 +40,16 @@ Detailed routes
 
    route        violations after each pass                          elapsed   R12
    5_route      13,382  2,340  1,743  106  5  0                     1 h 22     1 h 11
+   5_2_repair   13,388  2,309  1,722  104  20  5  4  4  0           1 h 28     1 h 23
+   5_3_hold     14,728  2,518  2,106  193  8  0                     1 h 40     2 h 09
 
-Synthesis to global route took 18 minutes (22:39 to 22:57).
-Every figure so far equals R12's, R11's and R10's, the violation counts of the detailed route among them.
+Synthesis to global route took 18 minutes (22:39 to 22:57), and synthesis to the hold stage 5 h 01 min (22:39 to 03:40; R12: 5 h 17 min).
+Every figure so far equals R12's, R11's and R10's, the violation counts of each detailed route among them.
+The routes' times are those of ``DRT-0267`` at each route's end; the hold stage's route took 1 h 40 min, as R11's did, where R12's took 2 h 09.
+
+State at hand-in
+================
+
+The last repair stage (``5_4_fix``) ran its round, equal to R12's and R11's, and was in its detailed route when this record was written (R11's took 1 h 49 min).
+Its finish, the GDS and the views follow it, and only then can T11 start its floorplan; at this pace they end close to the end of the session, and T11 cannot start in it.
+No sign-off run was made on R13; R10's SIGNOFF PASS stands for the partition while R13's figures equal R10's.

@@ -616,11 +616,11 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - R13 (enc_port_route9.rst)
      - 34be3f3
      - enc_port (built again from the committed files on the next replaced machine, for the top's next layout T11)
-     - 5_route; routed repair stage running; every figure equals R10's, R11's and R12's
-     - +12.3 (5_route)
+     - 5_3_hold; last repair stage running at hand-in; every figure equals R10's, R11's and R12's
+     - +11.9 (5_3_hold)
      - 0
-     - -18.9 (5_route, for the repair stages)
+     - -2.5 (5_3_hold, for the last repair stage)
      - 0
-     - 0 router violations (5_route)
-     - 30,359
-     - 4,808.2
+     - 0 router violations (each of the three routes)
+     - 31,780
+     - 4,912.8
