@@ -50,6 +50,6 @@ The routes' times are those of ``DRT-0267`` at each route's end; the hold stage'
 State at hand-in
 ================
 
-The last repair stage (``5_4_fix``) ran its round, equal to R12's and R11's, and was in its detailed route when this record was written (R11's took 1 h 49 min).
+The last repair stage (``5_4_fix``) ran its round, equal to R12's and R11's, and was in its detailed route when this record was written, whose first pass ended with 14,284 violations, as R11's and R12's (R11's whole route took 1 h 49 min).
 Its finish, the GDS and the views follow it, and only then can T11 start its floorplan; at this pace they end close to the end of the session, and T11 cannot start in it.
 No sign-off run was made on R13; R10's SIGNOFF PASS stands for the partition while R13's figures equal R10's.
