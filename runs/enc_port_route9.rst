@@ -47,9 +47,25 @@ Synthesis to global route took 18 minutes (22:39 to 22:57), and synthesis to the
 Every figure so far equals R12's, R11's and R10's, the violation counts of each detailed route among them.
 The routes' times are those of ``DRT-0267`` at each route's end; the hold stage's route took 1 h 40 min, as R11's did, where R12's took 2 h 09.
 
+The last repair stage, the finish and the views
+===============================================
+
+.. code-block:: text
+
+   violations after each pass: 14284 2042 1561 74 9 9 0 (R11: 14284 2042 1561 74 9 9 0)
+   [INFO DRT-0267] cpu time = 23:27:00, elapsed time = 01:54:43
+   stage 5_4_fix setup WNS 11.7 ps TNS 0.0 ps hold WNS 3.4 ps
+   stage 6_final setup WNS 11.7 ps TNS 0.0 ps hold WNS 2.1 ps
+   cells 31828 area 4916.3 um2
+   view_limits: max_transition 320 on 583 input pins and buses of build/enc_port/views/enc_port_FF.lib
+
+The last repair stage's route took 1 h 55 min (R11: 1 h 49 min); the stage ended at 05:40, the GDS at 05:45 and the last corner's view at 05:48.
+Synthesis to the views took 7 h 09 min (22:39 to 05:48).
+Every figure equals R11's (``runs/enc_port_route7.rst``) and R10's, the violation counts of all four detailed routes among them: setup +11.7 ps and hold +2.1 ps on the final database, 31,828 cells, 4,916.3 um2.
+No sign-off run was made on R13; R10's SIGNOFF PASS stands for the partition while R13's figures equal R10's.
+
 State at hand-in
 ================
 
-The last repair stage (``5_4_fix``) ran its round, equal to R12's and R11's, and was in its detailed route when this record was written, whose first pass ended with 14,284 violations, as R11's and R12's (R11's whole route took 1 h 49 min).
-Its finish, the GDS and the views follow it, and only then can T11 start its floorplan; at this pace they end close to the end of the session, and T11 cannot start in it.
-No sign-off run was made on R13; R10's SIGNOFF PASS stands for the partition while R13's figures equal R10's.
+R13's views were written 50 minutes before the end of the session, too late for the top's floorplan to global route (2 hours in T10), let alone its detailed route; T11 was not started.
+The views live in the build folder only and are lost with the machine.

@@ -616,11 +616,11 @@ Timing is at SS with 5% OCV and the setup uncertainty, in ps; area is standard-c
    * - R13 (enc_port_route9.rst)
      - 34be3f3
      - enc_port (built again from the committed files on the next replaced machine, for the top's next layout T11)
-     - 5_3_hold; last repair stage running at hand-in; every figure equals R10's, R11's and R12's
-     - +11.9 (5_3_hold)
+     - 6_final and views, 50 minutes before the session's end, too late for T11; every figure equals R10's and R11's; no sign-off run
+     - +11.7 (6_final)
      - 0
-     - -2.5 (5_3_hold, for the last repair stage)
+     - +2.1 (6_final)
      - 0
-     - 0 router violations (each of the three routes)
-     - 31,780
-     - 4,912.8
+     - 0 router violations (each of the four routes)
+     - 31,828
+     - 4,916.3

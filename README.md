@@ -10,14 +10,14 @@ It is built in ASAP7 at 1.0625 GHz (941 ps) as eight copies of the hardened port
 
 ## Status
 
-The partition `enc_port` is **signed off**: run R10 (`runs/enc_port_route6.rst`, flow of `a495363`) gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`; setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation), and the scan shift check passes on it. R10 repeats every stage figure of R9b, the run it was built again from, and so does R11 (`runs/enc_port_route7.rst`), built from the committed files on a later machine, through its views; R12 and R13 (`runs/enc_port_route8.rst`, `runs/enc_port_route9.rst`), built the same way on the machines after it, repeat every figure of the stages they reached. R10's sign-off stands for them.
+The partition `enc_port` is **signed off**: run R10 (`runs/enc_port_route6.rst`, flow of `a495363`) gives SIGNOFF PASS with 29 checks (`signoff run signoff/enc_port.toml`; setup +11.7 ps at SS, hold +3.3 ps at FF, 47.4% utilisation), and the scan shift check passes on it. R10 repeats every stage figure of R9b, the run it was built again from, and so does R11 (`runs/enc_port_route7.rst`), built from the committed files on a later machine, through its views; R12 (`runs/enc_port_route8.rst`), to its last repair stage, and R13 (`runs/enc_port_route9.rst`), through its views, built the same way on the machines after it, repeat every figure of the stages they reached. R10's sign-off stands for them.
 The partition's late kit ECO is signed off on R9b: E5 (`runs/enc_port_eco4.rst`) gives SIGNOFF PASS with 30 checks (`signoff run signoff/enc_port.eco.toml`; setup +14.3 ps, hold +8.4 ps, 34 cells and 3.9 um2 added, no banned instance).
 
 The top `belchen_enc` is **not signed off**, and no layout of its current RTL has finished.
 Commit `b3751ba` mends two faults at the ring node's crossings with the core domain: a commit or snapshot that a core reset ends now sets `refused`, and a counter read never samples snapshot registers that can change under it (failing cases and bench tests in `runs/rtl_ring_crossings.rst`; the partition's netlist is unchanged by it).
 The last finished top layout is **T7** (`runs/belchen_enc_route9.rst`, flow of `a1f5104`), of the RTL before `b3751ba`: its GDS, its netlist and the top's half of the frozen hand-off set gathered from it carry both faults, and none of them is to be handed over. On its last repair stage T7 also misses setup by 3.7 ps at SS on one endpoint inside `u_counters3` and the slew limit on two pins (326.6 and 326.4 ps against 320 ps) (`signoff run --only slack,electrical,clocks`). The top's last whole sign-off run is T6's (`runs/belchen_enc_route8.rst`, the RTL before `b3751ba`): SIGNOFF FAIL with slack and electrical open, every layout, function, structure and clock check passing.
-The first layout of the current RTL, T10 (`runs/belchen_enc_route12.rst`, flow of `fc6480b`), reached the fifth pass of its detailed route (at global route, on estimates, setup +4.9 ps with no negative slack, hold -67.5 ps at SS on one scan hop, no overflow; the sign-off's crossings check passes on its placed netlist, 9 of 9 items) before the machine was replaced and its build folder with it. The next layout of the same RTL and flow, T11, needs the partition's views first, and has not started: R12 (`runs/enc_port_route8.rst`) built the partition again through its hold stage with every figure equal to R10's, and ended in its last repair stage when the machine was replaced again; R13 (`runs/enc_port_route9.rst`, flow of `34be3f3`) builds it again from the committed files, with every figure equal to R10's so far, and has not reached its views.
-On this machine the top's layout cannot finish inside one working session, which ends every run at eight hours, and the build folder has not been kept from one session to the next across the last two replacements of the machine. In sequence it needs about 30 hours of the machine, an estimate from the runs named: the partition's back end about 7.5 hours (R12), the top's floorplan to global route 2 hours (T10), its detailed route about 7 hours (T10), its routed repair stage and last repair stage, each of which routes every signal net again (3 h 35 min and 4 h 13 min in T6 and T7 on an earlier machine, on which T9's route passes were 1.3 to 1.7 times as fast as T10's here), then the finish, the views and the whole sign-off run (1 h 37 min in T6). The top's detailed route and routed rounds therefore keep the database before the router and after each of its passes in a resume folder beside the stage's database (`flow/belchen_enc/resume.tcl`, shown on the platform's gcd example by `make resume-test`), and a stopped stage run again with the same inputs goes on from the newest of them; this helps only where the build folder is kept.
+The first layout of the current RTL, T10 (`runs/belchen_enc_route12.rst`, flow of `fc6480b`), reached the fifth pass of its detailed route (at global route, on estimates, setup +4.9 ps with no negative slack, hold -67.5 ps at SS on one scan hop, no overflow; the sign-off's crossings check passes on its placed netlist, 9 of 9 items) before the machine was replaced and its build folder with it. The next layout of the same RTL and flow, T11, needs the partition's views first, and has not started: R12 (`runs/enc_port_route8.rst`) built the partition again through its hold stage with every figure equal to R10's, and ended in its last repair stage when the machine was replaced again; R13 (`runs/enc_port_route9.rst`, flow of `34be3f3`) built it again from the committed files through its views in 7 h 09 min, with every figure equal to R10's, too late in the session for T11's floorplan; its views are in the build folder only.
+On this machine the top's layout cannot finish inside one working session, which ends every run at eight hours, and the build folder has not been kept from one session to the next across the last two replacements of the machine. In sequence it needs about 30 hours of the machine, an estimate from the runs named: the partition's back end about 7 hours (R13: 7 h 09 min), the top's floorplan to global route 2 hours (T10), its detailed route about 7 hours (T10), its routed repair stage and last repair stage, each of which routes every signal net again (3 h 35 min and 4 h 13 min in T6 and T7 on an earlier machine, on which T9's route passes were 1.3 to 1.7 times as fast as T10's here), then the finish, the views and the whole sign-off run (1 h 37 min in T6). The top's detailed route and routed rounds therefore keep the database before the router and after each of its passes in a resume folder beside the stage's database (`flow/belchen_enc/resume.tcl`, shown on the platform's gcd example by `make resume-test`), and a stopped stage run again with the same inputs goes on from the newest of them; this helps only where the build folder is kept.
 
 The shift mode's one timing exception inside a clock, a hold false path on the ring node's bus into the writer, has its proof in `make shift-d-proof` (review row C17).
 The top's late kit ECO has not run; its round takes the routed repair stage's form, with banned cells swapped ahead of the sink clock slew step (`flow/belchen_enc/eco.tcl`).
@@ -51,7 +51,7 @@ Figures that rest on the SRAMs' typical-only views (all timing, power and drop) 
 | ECO on the late kit, no banned cell | the frozen dont-use list already bans 189 of the 195 banned cells, and the flow never reads the other 6 (doc/eco.rst) | partition: SIGNOFF PASS, 0 banned instances, 34 cells and 3.9 um2 added; top not run | E5 |
 
 Closed: specification, interface, review and integration documents; RTL of both levels; reference model; testbench with coverage and mutants; constraints for both modes, with the shift-mode exception's proof; synthesis; the partition's whole flow through routing, repair, hold stage, last repair stage, fill, GDS and per-corner views, signed off (R10) and built again from the committed files with the same figures (R11 to its views, R12 and R13 to the stages they reached), and its late kit ECO, signed off (E5); the top's flow through routed repair, last repair stage, finish, GDS and views, run to its end once (T7, of the RTL before `b3751ba`); the own checks: scan shift at both levels, targets, flat timing, the four-state reset check, the shift-mode proof, and the banned-cell check of the late kit, each with its failing-case test where it has one.
-Open (each with its figure in `signoff/pending`): the top's layout with the RTL of `b3751ba` to its end (about 30 hours of the machine in sequence, against a working session of eight and a build folder not kept between sessions; T10 ended in its detailed route and R12 in the partition's last repair stage when the machine was replaced; R13 builds the partition again); the top's timing at 941 ps (T7: setup -3.7 ps at SS on one endpoint, and two pins at 326.6 and 326.4 ps of slew against 320 ps; flat timing fails on the same endpoint); the top's whole sign-off run and its frozen hand-off set from a layout of the current RTL (T7's carry both ring node faults); the top's late kit ECO, its hand-off views and the top half of the banned-cell check; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
+Open (each with its figure in `signoff/pending`): the top's layout with the RTL of `b3751ba` to its end (about 30 hours of the machine in sequence, against a working session of eight and a build folder not kept between sessions; T10 ended in its detailed route and R12 in the partition's last repair stage when the machine was replaced; R13 built the partition again through its views too late in its session for T11); the top's timing at 941 ps (T7: setup -3.7 ps at SS on one endpoint, and two pins at 326.6 and 326.4 ps of slew against 320 ps; flat timing fails on the same endpoint); the top's whole sign-off run and its frozen hand-off set from a layout of the current RTL (T7's carry both ring node faults); the top's late kit ECO, its hand-off views and the top half of the banned-cell check; a routed repair that reroutes only the nets it changed (three attempts missed, the incremental round routes clean but rewires most of the die, T4 record).
 
 ## Building
 
